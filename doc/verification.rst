@@ -29,8 +29,9 @@ Bench runs
      - Resets of minimum length, alone and together, from a random start and
        in each cycle of the configuration and status transfers.
    * - ``noise``
-     - Noise only, with no decision or wake; a low C-A threshold run in
-       which the B-A check rejects two crossings.
+     - Noise only, with no decision or wake, and ``FORMAT_ERROR_COUNT``
+       unchanged until a fabric reset asks for a status set; a low C-A
+       threshold run in which the B-A check rejects two crossings.
    * - ``vote``
      - Wake rises and falls over successive bootstraps.
    * - ``ahb``
@@ -51,7 +52,7 @@ Bench runs
 Mutants that no input reaches
 -----------------------------
 
-The mutant check passes its bars (27 of 30 and 16 of 20 at the default
+The mutant check passes its bars (26 of 30 and 17 of 20 at the default
 seed). These survivors remain, because no legal input at the ports can
 show them:
 
@@ -67,9 +68,6 @@ show them:
      - At 10 lanes the chain takes 37,928 cycles and windows are at least
        39,936 cycles apart, since the capture takes one sample per 13-cycle
        slot.
-   * - one lane accumulator loading in every cycle
-     - Extra loads happen only outside a search, and the first row of the
-       next candidate reloads it.
    * - W0 port-0 enable stuck at 1, W1 port-1 read pending stuck at 1
      - They add reads, or capture the same word again, but never change the
        data used.
@@ -78,14 +76,49 @@ show them:
        free-running clock changes no output.
    * - search port-1 address bit flipped on a port-0 word
      - It only changes the pins of an idle port.
+   * - capture write in cycle 3 of the slot instead of cycle 2
+       (bit 0 of ``WRITE_PHASE``)
+     - The sync reads use cycles 0, 1, 4 and 5, so the write still meets
+       none of them, and every step that follows the write comes one cycle
+       later. Decisions, counts and status sets are unchanged and stay
+       within the 39,936-cycle budget. At the end of a bootstrap W is
+       released in cycle 2 instead of 1, so the C-A sum restarts on the
+       same sample.
 
-After the pipelining commit (8262073) the default draw also left two
-survivors that have not been analysed yet and may need better tests: the
-capture write phase constant (``capture_buffer.sv``, bit 0 of
-``WRITE_PHASE``) and the status send request in acquisition
-(``detector_control.sv``, ``status_send`` after ``ACQUIRE``). The check
-still passed its bars in that run. Other seeds of the mutant draw have not
-been run.
+The check proves the lane accumulator mutant (one accumulator loading in
+every cycle) equivalent and draws another in its place. The status send
+request in acquisition (``status_send`` after ``ACQUIRE`` in
+``detector_control.sv``), inverted, sends a status set in every cycle of
+acquisition idle, which shows only as counters that change with no status
+event. The ``noise`` run catches it by reading ``FORMAT_ERROR_COUNT``
+before the fabric reset. Other seeds of the mutant draw have not been
+run.
+
+Gate-level runs
+---------------
+
+The sign-off check ``gatesim`` runs every bench run on the synthesised
+netlist and on the final netlist, from three random starts and from all
+ones. The random starts fill memories and every register without a reset,
+so the bench judges nothing before the reset has acted:
+
+* The SRAM models check that no port reads an address that the other port
+  writes, but only from the second rising edge on. The request registers
+  in ``sram_512x32`` and ``sram_256x32`` have no reset, and the first edge
+  can latch their power-up state into the macro.
+* A fabric reset during a bootstrap is answered only after a running
+  transform or search has finished, so the ``resets`` run allows up to
+  6,000 ``STATUS`` reads for the answer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Result
+   * - synthesised
+     - all 12 runs pass from every start (48 runs, 474 s at 4 jobs)
+   * - final
+     - not run, no routed database exists yet
 
 Not covered by the bench
 ------------------------

@@ -39,6 +39,11 @@ module bootstrap_detector_tb;
   localparam int ABORT_RELEASE_EDGES = 15;
   localparam int ABORT_ANSWER_CYCLES = 200;
 
+  // STATUS reads allowed for the answer to a fabric reset during a bootstrap
+  // A transform or search that runs when the set arrives finishes first, so the answer can take a whole search
+  // and its drain (about 15,200 core cycles, or 4,600 back-to-back reads).
+  localparam int DRAIN_STATUS_READS = 6000;
+
   // Sample source modes
   localparam int SOURCE_OFF    = 0;
   localparam int SOURCE_STEADY = 1;
@@ -1036,7 +1041,13 @@ module bootstrap_detector_tb;
       fail("noise raised wake or a decision");
     end
 
-    // No event sends a status set in noise, so a fabric reset asks for one
+    // No event sends a status set in noise, so the register keeps the count of the power-up set
+    if (format_errors_since_reset == 0) begin
+      fail("noise_only fed no format error");
+    end
+    expect_register(ADDR_FORMAT_ERROR_COUNT, 32'h0, 32'hFFFF_FFFF, "FORMAT_ERROR_COUNT with no status event");
+
+    // Ask for a set with a fabric reset
     pulse_fabric_reset();
     expect_register(ADDR_STATUS, 32'h0, 32'h1, "STATUS_VALID right after the fabric reset");
     wait_status_bits(32'h21, 32'h01, 400, "status after the fabric reset");
@@ -1181,7 +1192,7 @@ module bootstrap_detector_tb;
     release_fabric_reset();
     u_ahb.drain();
     check_config("defaults after the fabric reset");
-    wait_status_bits(32'h01, 32'h01, 400, "status after the fabric reset");
+    wait_status_bits(32'h01, 32'h01, DRAIN_STATUS_READS, "status after the fabric reset");
     expect_register(ADDR_STATUS, {26'b0, 1'b0, 1'b0, wake_bits, wake, 1'b1}, 32'h0000_001F,
                     "STATUS after the fabric reset");
     expect_register(ADDR_DECISION_COUNT, 32'(decisions_since_reset), 32'hFFFF_FFFF,
@@ -1406,6 +1417,10 @@ module bootstrap_detector_tb;
       wait_core_cycles(random_range(20, 3000));
       noise_error_rate = 0;
       source_mode      = random_range(SOURCE_STEADY, SOURCE_FREE);
+
+      // Replace queued noise, which may still carry format errors
+      // An error taken after the reset's status set is captured would be missing from FORMAT_ERROR_COUNT.
+      truncate_stream();
       wait_core_cycles(SLOT_CYCLES * 32);
       avoid_edges();
       pulse_reset(random_range(0, 3));

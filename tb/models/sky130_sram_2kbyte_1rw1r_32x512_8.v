@@ -22,6 +22,9 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   reg [31:0] din0_reg;
   reg        csb1_reg;
   reg [8:0]  addr1_reg;
+  reg [1:0]  rising_edges;
+
+  initial rising_edges = 2'd0;
 
   // Latch inputs on the rising edge, as the macro does
   always @(posedge clk0) begin
@@ -30,6 +33,9 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     wmask0_reg <= wmask0;
     addr0_reg  <= addr0;
     din0_reg   <= din0;
+    if (rising_edges != 2'd2) begin
+      rising_edges <= rising_edges + 2'd1;
+    end
   end
 
   always @(posedge clk1) begin
@@ -38,9 +44,11 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   end
 
   // Read and write after the falling edge
+  // The first rising edge latches the power-up state of the wrapper's request registers, which have no
+  // reset, so a collision counts only from the second edge on.
   always @(negedge clk0) begin
     if (!csb0_reg && !web0_reg) begin
-      if (!csb1_reg && addr1_reg == addr0_reg) begin
+      if (rising_edges == 2'd2 && !csb1_reg && addr1_reg == addr0_reg) begin
         $error("%m: port 1 reads address %0d while port 0 writes it", addr0_reg);
       end
       if (wmask0_reg[0]) mem[addr0_reg][7:0]   <= din0_reg[7:0];

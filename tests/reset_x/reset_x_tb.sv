@@ -113,14 +113,18 @@ module reset_x_tb;
     repeat (CHECK_CYCLES) @(posedge core_clk);
     checking = 1'b0;
     failed = 0;
-    for (int index = 0; index < 7; index++) begin
+    for (int index = 0; index < 6; index++) begin
       $display("CHECK %s: unknown in %0d of %0d samples: %s", output_name(index), unknown_count[index], samples,
                unknown_count[index] == 0 ? "PASS" : "FAIL");
       if (unknown_count[index] != 0) begin
         failed++;
       end
     end
-    $display("%0d passed, %0d failed", 7 - failed, failed);
+
+    // Report scan_out without judging it
+    // In a stitched netlist it shows the last register of each chain, which has no reset; it carries data only in shift.
+    $display("INFO %s: unknown in %0d of %0d samples, not a control output", output_name(6), unknown_count[6], samples);
+    $display("%0d passed, %0d failed", 6 - failed, failed);
     $display("reset_x: %s", failed == 0 ? "PASS" : "FAIL");
     $finish;
   end
