@@ -11,6 +11,11 @@ set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 
+# Estimate clock wires on met4
+# The trunk is routed on met4 and met5 only, and the leaf nets are short, so met4 models the tree better than the
+# platform's met3 clock layer.
+set_wire_rc -clock -layer met4
+
 # Find the bands and columns from the macros
 set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -173,6 +178,9 @@ foreach x $column_x column {0 1 2 3 4} {
             }
             set side 0
             foreach place $places {
+                if {[on_macro $place $y]} {
+                    continue
+                }
                 set name trunk_tap_${column}_${row}_$side
                 set tap [trunk_cell $inverter_master $name $place $y $spine]
                 lappend taps [list $name $tap [expr {int($place)}] [expr {int($y)}]]
@@ -201,24 +209,54 @@ for {set index 0} {$index < 4} {incr index} {
     }
 }
 
-# Group each sink with its nearest tap
+# Group each sink with a near tap
+# A tap takes at most 384 sinks (12 clusters), so that no tap drives a slow, heavily loaded net where the registers
+# are dense. Sinks that lose most by moving are placed first, each with the nearest tap that has room.
+set tap_capacity 384
+set ranked {}
 foreach sink $sinks {
     lassign $sink iterm unit
     set box [[$iterm getInst] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance ""
+    set distances {}
     foreach tap $taps {
         lassign $tap tap_name tap_net tap_x tap_y
-        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $tap_name
-            set best_distance $distance
+        lappend distances [list $tap_name [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
+    }
+    set distances [lsort -integer -index 1 $distances]
+    set regret [expr {[lindex $distances 1 1] - [lindex $distances 0 1]}]
+    lappend ranked [list $iterm $unit $x $y $regret $distances]
+}
+foreach tap $taps {
+    set load([lindex $tap 0]) 0
+}
+foreach entry [lsort -integer -decreasing -index 4 $ranked] {
+    lassign $entry iterm unit x y regret distances
+    set best [lindex $distances 0 0]
+    foreach candidate $distances {
+        if {$load([lindex $candidate 0]) < $tap_capacity} {
+            set best [lindex $candidate 0]
+            break
         }
     }
+    incr load($best)
     lappend group($best,$unit) [list $iterm $x $y]
 }
+
+# Remove taps that no sink chose
+set kept {}
+foreach tap $taps {
+    lassign $tap tap_name tap_net
+    if {[llength [array names group $tap_name,*]] > 0} {
+        lappend kept $tap
+        continue
+    }
+    puts "cts: $tap_name has no sinks and is removed"
+    odb::dbInst_destroy [$block findInst $tap_name]
+    odb::dbNet_destroy $tap_net
+}
+set taps $kept
 
 # Hang one leaf buffer below a cluster driver
 # The cluster's gate clone (or the buffer in place of a gate) drives only a leaf buffer beside it, because a clone is too

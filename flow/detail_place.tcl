@@ -1,10 +1,10 @@
 # Detailed placement
 
-set stage_input 3_4_timing_place.odb
+set stage_input 3_3_resize.odb
 source flow/load.tcl
 source flow/padding.tcl
 
-# Repair nets stretched by the timing-driven pass
+# Repair nets stretched by placement
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 

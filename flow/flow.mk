@@ -5,7 +5,9 @@ PLATFORM_BUILD = build/platform
 ORFS_WORK = $(CURDIR)/$(FLOW_BUILD)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/sky130hd/bootstrap_detector/base
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK)
-OPENROAD = openroad -no_splash -no_init -exit -threads 8
+FLOW_THREADS ?= 8
+export FLOW_THREADS
+OPENROAD = openroad -no_splash -no_init -exit -threads $(FLOW_THREADS)
 LOG = $(FLOW_BUILD)/logs
 
 export TMPDIR = /tmp
@@ -66,11 +68,54 @@ $(FLOW_BUILD)/3_2_scan_stitch.odb: $(FLOW_BUILD)/3_1_global_place.odb flow/scan_
 $(FLOW_BUILD)/3_3_resize.odb: $(FLOW_BUILD)/3_2_scan_stitch.odb flow/resize.tcl $(STAGE_DEPS)
 	$(OPENROAD) flow/resize.tcl 2>&1 | tee $(LOG)/3_3_resize.log
 
-$(FLOW_BUILD)/3_4_timing_place.odb: $(FLOW_BUILD)/3_3_resize.odb flow/timing_place.tcl flow/padding.tcl $(STAGE_DEPS)
-	$(OPENROAD) flow/timing_place.tcl 2>&1 | tee $(LOG)/3_4_timing_place.log
-
-$(FLOW_BUILD)/3_5_detail_place.odb: $(FLOW_BUILD)/3_4_timing_place.odb flow/detail_place.tcl flow/padding.tcl $(STAGE_DEPS)
+$(FLOW_BUILD)/3_5_detail_place.odb: $(FLOW_BUILD)/3_3_resize.odb flow/detail_place.tcl flow/padding.tcl $(STAGE_DEPS)
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOG)/3_5_detail_place.log
+
+.PHONY: cts route finish gds
+
+# Clock tree
+cts: $(FLOW_BUILD)/4_cts.odb
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_5_detail_place.odb flow/cts.tcl flow/padding.tcl $(STAGE_DEPS)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG)/4_cts.log
+
+# Routing
+route: $(FLOW_BUILD)/5_2_route.odb
+
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/padding.tcl $(STAGE_DEPS)
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG)/5_1_global_route.log
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl $(STAGE_DEPS)
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG)/5_2_route.log
+
+# Fill and final views
+FINAL_VIEWS = $(addprefix $(FLOW_BUILD)/6_final,.odb .def .v _power.v .sdc .spef)
+
+finish: $(FINAL_VIEWS)
+
+$(FINAL_VIEWS) &: $(FLOW_BUILD)/5_2_route.odb flow/finish.tcl $(STAGE_DEPS)
+	mkdir -p $(LOG)
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG)/6_finish.log
+
+# GDS
+KLAYOUT_TECH = $(PLATFORM_BUILD)/klayout/sky130hd.lyt
+SRAM_GDS = $(PLATFORM_BUILD)/gds/sky130_sram_macros.gds
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+
+$(KLAYOUT_TECH): flow/platform/make_klayout.tcl $(SRAM_VIEWS)
+	tclsh flow/platform/make_klayout.tcl $(PLATFORM_BUILD)
+
+$(SRAM_GDS): flow/platform/merge_sram_gds.py
+	klayout -zz -rd out_file=$@ -r flow/platform/merge_sram_gds.py
+
+gds: $(FLOW_BUILD)/6_final.gds
+
+# KLayout only warns about a via or macro that its LEFs lack, so the log is searched for those warnings.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(KLAYOUT_TECH) $(SRAM_GDS)
+	klayout -zz -rd design_name=bootstrap_detector -rd in_def=$(FLOW_BUILD)/6_final.def \
+	    -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(KLAYOUT_TECH) \
+	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG)/6_gds.log
+	if grep -E "Invalid via name|not found in LEF" $(LOG)/6_gds.log; then rm $@; exit 1; fi
 
 # Reports on the placed design
 place-report: $(FLOW_BUILD)/3_5_detail_place.odb flow/report_timing.tcl

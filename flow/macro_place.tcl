@@ -74,10 +74,11 @@ for {set column 0} {$column < 4} {incr column} {
 }
 set east_strip [expr {$core_x1 - $column_x(3) - $big_width}]
 
-# Bands: south and north alike, the middle band takes the rest
-# A macro's top edge is set 0.8 um above a multiple of 6.9 um, where SRAM columns have routed clean on this kit.
-set free_height [expr {$core_y1 - $core_y0 - 2 * $big_height}]
-set outer_band [expr {0.26 * $free_height}]
+# Bands: thin south and north bands for the port-0 registers, the middle band takes the rest
+# Run g04 overflowed where logic spread into wide outer bands and its nets crossed the macro rows, whose
+# met1 to met4 are blocked. A macro's top edge is set 0.8 um above a multiple of 6.9 um, where SRAM
+# columns have routed clean on this kit.
+set outer_band 75.0
 proc snap_top {bottom height} {
     set top [expr {6.9 * round(($bottom + $height - 0.8) / 6.9) + 0.8}]
     return [expr {round(($top - $height) * 1000) / 1000.0}]
@@ -86,7 +87,6 @@ set south_y [snap_top [expr {$core_y0 + $outer_band}] $big_height]
 set north_y [snap_top [expr {$core_y1 - $outer_band - $big_height}] $big_height]
 set middle_low [expr {$south_y + $big_height}]
 set middle_high $north_y
-set profile_y [snap_top [expr {($middle_low + $middle_high - $small_height) / 2.0}] $small_height]
 
 # South row in R0, port 1 facing north; north row in MX, port 1 facing south
 set row_roles {C0 C1 W0 W1}
@@ -98,18 +98,42 @@ for {set column 0} {$column < 4} {incr column} {
         -location [list $column_x($column) $north_y] -orientation MX -exact
 }
 
-# Profile macros in the middle band under W0 and W1, clear of the gaps
-set profile_inset [expr {floor(($big_width - $small_width) / 2.0 / 0.46) * 0.46}]
-place_macro -macro_name [$macro(P0) getName] \
-    -location [list [expr {$column_x(2) + $profile_inset}] $profile_y] -orientation R0 -exact
-place_macro -macro_name [$macro(P1) getName] \
-    -location [list [expr {$column_x(3) + $profile_inset}] $profile_y] -orientation R0 -exact
+# Profile macros stacked at the east end of the middle band
+# Run p04 placed them in the middle of the logic, and global route overflowed over them, where met1 to met4 are blocked.
+# At the east end the logic lies west of them. A 150 um channel between them carries the east pins' wiring, and
+# each faces its port-1 edge into it. The 100 um strip east of them carries the wiring to their port-1 side pins,
+# which crossed the macros in run p06 when the strip was 60 um.
+set east_margin 100.0
+set profile_x [expr {$core_x0 + floor(($core_x1 - $east_margin - $small_width - $core_x0) / 0.46) * 0.46}]
+set spine_y [expr {($middle_low + $middle_high) / 2.0}]
+set channel 150.0
+set profile_south_y [snap_top [expr {$spine_y - $channel / 2.0 - $small_height}] $small_height]
+set profile_north_y [snap_top [expr {$spine_y + $channel / 2.0}] $small_height]
+place_macro -macro_name [$macro(P0) getName] -location [list $profile_x $profile_south_y] -orientation R0 -exact
+place_macro -macro_name [$macro(P1) getName] -location [list $profile_x $profile_north_y] -orientation MX -exact
 
 # Fix the macros
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
     }
+}
+
+# Keep logic out of the macro rows and off the profile macros' edges
+# Soft blockages steer only global placement, so clock and repair buffers can still be legalized here. The
+# gaps and strips beside the macro rows then carry the wiring between the bands.
+set halo 10.0
+foreach {row_bottom} [list $south_y $north_y] {
+    set blockage [odb::dbBlockage_create $block [expr {round($core_x0 * $dbu)}] [expr {round(($row_bottom - $halo) * $dbu)}] \
+        [expr {round($core_x1 * $dbu)}] [expr {round(($row_bottom + $big_height + $halo) * $dbu)}]]
+    $blockage setSoft
+}
+foreach role {P0 P1} {
+    set box [$macro($role) getBBox]
+    set margin [expr {round($halo * $dbu)}]
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    $blockage setSoft
 }
 
 # Cut rows under the macros

@@ -25,3 +25,8 @@ lappend padded_masters sky130_fd_sc_hd__conb_1
 
 set_placement_padding -masters $padded_masters -left 1 -right 1
 puts "padding: one site each side of [llength $padded_masters] masters"
+
+# Spread the reference generator
+# Its PN table and read multiplexers hold 35,000 pins in 0.1 mm2, where global route overflowed on met1 and met3 in run g08.
+# Two sites each side of its cells (more than the rule's one) lower its density by about a third.
+set_placement_padding -instances [get_cells u_reference/*] -left 2 -right 2

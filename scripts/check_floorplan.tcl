@@ -152,24 +152,19 @@ check keepouts {
     format "no cell within 2.0 um (x) or 2.72 um (y) of a macro"
 }
 
-# South row R0, north row MX, profile macros R0
+# Macros south of the middle R0, north of it MX
 check orientation {
     set middle [expr {([$core yMin] + [$core yMax]) / 2}]
     set counts {R0 0 MX 0}
     foreach inst $macros {
         set box [$inst getBBox]
-        set master [[$inst getMaster] getName]
-        if {$master eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
-            set expected [expr {[$box yMax] < $middle ? "R0" : "MX"}]
-        } else {
-            set expected R0
-        }
+        set expected [expr {[$box yMax] < $middle ? "R0" : "MX"}]
         if {[$inst getOrient] ne $expected} {
             error "[$inst getName] is [$inst getOrient], expected $expected"
         }
         dict incr counts $expected
     }
-    format "%d macros in R0 (south row and profile), %d in MX (north row)" [dict get $counts R0] [dict get $counts MX]
+    format "%d macros in R0 (south of the middle), %d in MX (north of it)" [dict get $counts R0] [dict get $counts MX]
 }
 
 # Pins on their sides and layers

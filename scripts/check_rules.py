@@ -31,7 +31,8 @@ To see the check fail, add a strap on a reserved track to a copy and check it:
 
 # Trunk net prefixes
 # Nets named with a clock's prefix are its trunk, along with the port's own net. With an empty prefix the
-# trunk is found by structure: every net reached from the port through buffers that drives only buffers.
+# trunk is found by structure: every net reached from the port that drives only buffers, inverters and the
+# clock pins of clock gates, which ends the trunk at the leaf buffers above the register clusters.
 TRUNK_PREFIXES = {"core_clk": "", "fabric_clk": ""}
 TRUNK_LAYERS = ("met4", "met5")
 
@@ -41,6 +42,7 @@ PIN_STRIP_UM = 2.0
 
 PADDED_PIN_COUNT = 5
 TREE_CELL = re.compile(r"__(clkbuf|buf|clkinv|inv|clkinvlp|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
+CLOCK_GATE = re.compile(r"__(sdlclkp|dlclkp)_\d+$")
 GAP_CLASSES = ("CORE_SPACER", "CORE_WELLTAP")
 
 LISTED = 20
@@ -75,6 +77,12 @@ def is_tree_cell(inst):
         outputs = [mterm for mterm in terms if mterm.getIoType() == "OUTPUT"]
         tree_masters[name] = bool(TREE_CELL.search(name)) and len(inputs) == 1 and len(outputs) == 1
     return tree_masters[name]
+
+
+def is_tree_load(iterm):
+    if CLOCK_GATE.search(iterm.getInst().getMaster().getName()):
+        return iterm.getMTerm().getName() == "CLK"
+    return is_tree_cell(iterm.getInst())
 
 
 def loads(net):
@@ -152,7 +160,7 @@ def trunk_nets(clock):
             continue
         seen.add(net.getId())
         net_loads = loads(net)
-        tree_loads = [iterm for iterm in net_loads if is_tree_cell(iterm.getInst())]
+        tree_loads = [iterm for iterm in net_loads if is_tree_load(iterm)]
         if prefix:
             is_trunk = net is root or net.getName().startswith(prefix)
         else:
@@ -174,7 +182,7 @@ def trunk_nets(clock):
                 f"e.g. {unreached[0]}")
         how = f"nets named {prefix}* and the port net"
     else:
-        how = "nets from the port through buffers that drive only buffers"
+        how = "nets from the port that drive only buffers, inverters and clock gates"
     return found, how
 
 

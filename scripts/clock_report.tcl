@@ -72,7 +72,9 @@ foreach clock_name $clocks {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
             foreach pin [get_pins -quiet [$inst getName]/clk*] {
-                lappend macros $pin
+                if {[lsearch -exact [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}] $clock_name] >= 0} {
+                    lappend macros $pin
+                }
             }
         }
     }

@@ -71,3 +71,56 @@ name = ["ahb_*", "fabric_rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
+
+# SRAM address and mask pins
+[[timing.macro_pin]]
+name = ["u_capture/u_c*/u_macro/addr0*", "u_capture/u_c*/u_macro/addr1*", "u_capture/u_c*/u_macro/wmask0*",
+        "u_w*/u_macro/addr0*", "u_w*/u_macro/addr1*", "u_w*/u_macro/wmask0*",
+        "u_p*/u_macro/addr0*", "u_p*/u_macro/addr1*", "u_p*/u_macro/wmask0*"]
+reason = "the kit's Liberty limits these pins to 0.04 ns, which no sky130hd cell meets at ss; each is driven by a register beside the macro, and the SDC's design-wide 0.75 ns limit holds them instead"
+
+# Configuration and status handshakes between the fabric and core clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file/config_request*", "u_register_file/status_acknowledge*"]
+reason = "fabric-side request and acknowledge, each taken into the core through a two-stage synchronizer in core_link"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_link/config_acknowledge*", "u_core_link/config_need*", "u_core_link/status_request*"]
+reason = "core-side acknowledge, configuration request and status request, each taken into the fabric through a two-stage synchronizer in register_file"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file/config_data*"]
+reason = "the configuration set is held while its request is up, and core_link takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_link/status_data*"]
+reason = "the status set is held while its request is up, and register_file takes it only on the synchronized request"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses reset_sync so that the tester drives the core reset directly, and the reset stays high while the chains shift"
+
+# Inputs left unread
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave tells an active transfer by HTRANS[1] alone, since NONSEQ and SEQ are handled alike and IDLE and BUSY both get the zero-wait OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+         "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the widest register field is VOTE_THRESHOLD[19:0], so no register stores write data above bit 19"

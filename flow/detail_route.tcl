@@ -1,0 +1,26 @@
+# Detailed route
+
+set stage_input 5_1_global_route.odb
+source flow/load.tcl
+set ::clock_tree_built 1
+read_sdc $stage_sdc
+set_propagated_clock [all_clocks]
+
+# Route on met1 to met5
+# Signals keep to their met1 to met4 guides; met5 serves the clock trunks.
+file mkdir $build/reports
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/reports/5_2_maze.log \
+    -bottom_routing_layer met1 -top_routing_layer met5 -drc_report_iter_step 5 -verbose 1
+
+# Repair antennas left by the detailed route
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $build/reports/5_2_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+    incr round
+}
+check_antennas -report_file $build/reports/5_2_antennas.rpt
+
+# Save before extraction
+write_db $build/5_2_route.odb
+write_def $build/5_2_route.def

@@ -1,0 +1,107 @@
+# Global route
+
+set stage_input 4_cts.odb
+source flow/load.tcl
+source flow/padding.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $stage_sdc
+set_propagated_clock [all_clocks]
+
+# Mark the clock trunks
+# The router keeps CLOCK nets on the clock layers, so only the trunks keep that type. A trunk net is one reached from a
+# clock port that drives only buffers, inverters and clock gates, as the rules script counts them. Leaf nets become
+# ordinary signals and route on met1 to met4.
+proc is_tree_load {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {__(sdlclkp|dlclkp)_\d+$} [$master getName]]} {
+        return [expr {[[$iterm getMTerm] getName] eq "CLK"}]
+    }
+    return [regexp {__(clkbuf|buf|clkinv|inv|clkinvlp|dlygate|dlymetal|clkdlybuf)\w*_\d+$} [$master getName]]
+}
+proc drives_only_tree_cells {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        if {![is_tree_load $iterm]} {
+            return 0
+        }
+    }
+    return [expr {$loads > 0}]
+}
+set trunk_nets {}
+foreach port {core_clk fabric_clk} {
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {![drives_only_tree_cells $net]} {
+            continue
+        }
+        lappend trunk_nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        $net setSigType SIGNAL
+    }
+}
+foreach net $trunk_nets {
+    $net setSigType CLOCK
+}
+puts "global_route: [llength $trunk_nets] trunk nets kept on met4 and met5"
+
+# Derate the lower layers
+# Met1 carries the rails and pin access, met2 most local wiring; the reserved met4 tracks are obstructions already.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+set_routing_layers -signal met1-met4 -clock met4-met5
+
+# Route
+file mkdir $build/reports
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair on global-route parasitics
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin 0.1 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_timing.rpt
+
+# Repair antennas
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas
+
+# Report
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+
+write_db $build/5_1_global_route.odb
+write_guides $build/5_1_global_route.guide
