@@ -80,16 +80,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair on global-route parasitics
-repair_design -slew_margin 20 -cap_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 0.1 -repair_tns 100
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_timing.rpt
+# Timing repair stays with the clock-tree stage
+# A repair_design pass on global-route parasitics took 24 minutes and its incremental reroute over 20 more in a trial
+# on p05, so setup and hold are repaired on placement parasitics after the tree, and what extraction finds after
+# detailed routing is repaired there.
 
 # Repair antennas
 repair_antennas -iterations 5 -ratio_margin 30
@@ -102,6 +96,10 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_design_area
+report_checks -path_delay max -group_path_count 10 -format end > $build/reports/5_1_timing.txt
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 3 >> $build/reports/5_1_timing.txt
+report_checks -path_delay min -group_path_count 10 -format end >> $build/reports/5_1_timing.txt
+report_check_types -max_slew -max_capacitance -violators >> $build/reports/5_1_timing.txt
 
 write_db $build/5_1_global_route.odb
 write_guides $build/5_1_global_route.guide

@@ -151,3 +151,93 @@ something.
      -
      -
      - :doc:`g04_route_after_balanced_tree`
+   * - g05 congestion map of the g04 database
+     - c8dea9b
+     - global route, three iterations, map read back
+     -
+     -
+     -
+     - 22,110 (three iterations)
+     -
+     -
+     - :doc:`g05_congestion_map`
+   * - p04a thin outer bands, density 0.45
+     - working tree of d8f36ba
+     - detailed placement
+     - -1.056
+     - -36.8
+     - +0.100 (ff, ideal clocks)
+     -
+     -
+     - 3,816,488 (with macros)
+     - :doc:`p04_thin_outer_bands`
+   * - p04b thin outer bands, density 0.30
+     - working tree of d8f36ba
+     - detailed placement
+     - -1.356
+     - -62.8
+     - +0.119 (ff, ideal clocks)
+     -
+     -
+     - 3,852,068 (with macros)
+     - :doc:`p04_thin_outer_bands`
+   * - g06 global route of p04a
+     - working tree of d8f36ba
+     - global route, not converged
+     -
+     -
+     -
+     - 7,291
+     -
+     -
+     - :doc:`g06_route_p04a`
+   * - p05 profile macros at the east end
+     - working tree of d8f36ba
+     - clock tree, repaired
+     - 0.000 (after tree; -0.536 placed)
+     - -9.3 (placed)
+     - +0.100
+     -
+     -
+     - 3,825,447 (with macros)
+     - :doc:`p05_profile_macros_east`
+   * - g07 global route of p05
+     - working tree of d8f36ba
+     - global route, map read back
+     -
+     -
+     -
+     - 2,220 (met1 1,315, met3 770)
+     -
+     -
+     - :doc:`g07_route_p05`
+   * - p06 east pins in the channel, routability mode
+     - working tree of d8f36ba
+     - clock tree, repaired
+     - +0.025 (after tree; -0.496 placed)
+     - -11.2 (placed)
+     - +0.100
+     -
+     -
+     - 3,823,173 (with macros)
+     - :doc:`p05_profile_macros_east`
+   * - g08 global route of p06
+     - working tree of d8f36ba
+     - global route, map read back
+     -
+     -
+     -
+     - 1,942 (met1 1,188, met3 654)
+     -
+     -
+     - :doc:`g08_route_p06`
+   * - p07 wider east strip, reference padded
+     - working tree of d8f36ba
+     - clock tree, repaired
+     - +0.050 (after tree; -0.904 placed)
+     - -22.3 (placed)
+     - +0.100
+     -
+     -
+     - 3,826,031 (with macros)
+     - :doc:`p05_profile_macros_east`
