@@ -241,3 +241,33 @@ something.
      -
      - 3,826,031 (with macros)
      - :doc:`p05_profile_macros_east`
+   * - g09 global route of p07
+     - working tree of d8f36ba
+     - global route with overflow; detailed route lost with the machine
+     - -1.588 (global-route parasitics)
+     -
+     - +0.053
+     - 1,637 (met1 940, met3 415)
+     -
+     -
+     - :doc:`g09_route_p07`
+   * - p08 placer padding two sites, density 0.40
+     - working tree of d8f36ba
+     - clock tree, stopped before repair
+     - -3.6 (after tree, before repair)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`p08_placer_padding`
+   * - p09 placer padding two sites, density 0.60
+     - c9e4294
+     - placement; lost with the machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`p08_placer_padding`
