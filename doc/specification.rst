@@ -532,32 +532,39 @@ Floorplan and clocking
 
 The outline is a 3:2 rectangle sized from the first synthesized netlist
 for 45% starting utilization (standard cells and macros over the core).
-Run p02 measured a die of 3388.82 x 2268.48 um and a core of
-3368.58 x 2246.72 um at 45.0%.
+The flow at commit c9e4294 measured a die of 3394.34 x 2271.20 um and a
+core of 3374.10 x 2249.44 um at 45.0% (``build/flow/logs/2_1_floorplan.log``
+of ``make floorplan``).
 
 .. list-table::
    :header-rows: 1
 
    * - Band, south to north
      - Contents
-   * - south band
+   * - south band, 77 um
      - AHB-Lite slave, registers, crossings, port-0 registers of the south
        macros, south pins
    * - south macro row
      - C0, C1, W0, W1 in R0, port-1 edge facing north
-   * - middle band
+   * - middle band, 1,267 um
      - sample input and sync at the west end, transform, reference, lanes,
-       P0 and P1 near the east end, decision unit at the east end
+       decision unit at the east end; P0 (R0) and P1 (MX) stacked at the
+       east end with a 148 um channel between them
    * - north macro row
      - C2, C3, W2, W3 in MX, port-1 edge facing south
-   * - north band
+   * - north band, 72 um
      - port-0 registers of the north macros
 
-The macro columns start after a 100 um west strip and leave at least
-100 um between columns and a 140 um east strip. Samples enter on the west
+The macro columns start after a 100 um west strip and leave 133.86 um
+between columns and a 140 um east strip; P0 and P1 stand 100 um from the
+core's east edge, so that wiring reaches their east pins. Soft placement
+blockages cover both macro rows across the core and a 10 um ring round P0
+and P1, so that the placer keeps logic out of the rows and channel mouths
+(runs g05 to g08 overflowed where it had not). Samples enter on the west
 edge, AHB-Lite and the test ports on the south edge, decisions and
-``wake`` leave on the east edge, and ``core_clk`` and ``core_rst_n`` enter
-at the south-west corner.
+``wake`` leave on the east edge between P0 and P1, and ``core_clk`` and
+``core_rst_n`` enter at the south-west corner, the clock pins on met4
+midway between reserved tracks.
 
 Signals use met1 to met4. The power grid has met1 rails, 1.6 um met4
 straps midway between reserved tracks and 3.2 um met5 straps that end in

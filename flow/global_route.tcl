@@ -75,7 +75,10 @@ set_routing_layers -signal met1-met4 -clock met4-met5
 # Route
 file mkdir $build/reports
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+# A trial that reads the congestion map of a crowded placement sets GRT_ALLOW_CONGESTION=1; the default stops on overflow.
+set allow_congestion [expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)}]
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose \
+    {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -117,7 +117,8 @@ check gaps {
     }
     set west [um [expr {[lindex $columns 0 0] - [$core xMin]}]]
     set east [um [expr {[$core xMax] - [lindex $columns end 1]}]]
-    if {$west < 99.0 || $east < 139.0} {
+    # P0 and P1 stand 100 um from the east edge since run p07, and the east strip is measured to them
+    if {$west < 99.0 || $east < 99.0} {
         error [format "west strip %.1f um, east strip %.1f um" $west $east]
     }
     format "gaps %s um, west strip %.1f um, east strip %.1f um" [join $gaps ", "] $west $east
@@ -189,7 +190,9 @@ check pins {
         }
         set box [$bterm getBBox]
         set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
-        if {$layer ni {met2 met3}} {
+        # The clock pins are on met4 midway between reserved tracks, the others on met2 and met3
+        set layers [expr {$name in {core_clk fabric_clk} ? {met4} : {met2 met3}}]
+        if {$layer ni $layers} {
             error "$name is on $layer"
         }
         if {[$box xMin] <= [$die xMin]} {
