@@ -7,16 +7,19 @@ read_sdc $stage_sdc
 set_propagated_clock [all_clocks]
 
 # Route on met1 to met5
-# Signals keep to their met1 to met4 guides; met5 serves the clock trunks.
+# Signals keep to their met1 to met4 guides; met5 serves the clock trunks. The layer range is set_routing_layers', which
+# this OpenROAD applies to the detailed router too (it refuses -bottom_routing_layer and -top_routing_layer), and the
+# router takes only the signal range: with met1 to met4 there it stopped on the trunks' met5 guides (DRT-0155).
+set_routing_layers -signal met1-met5 -clock met4-met5
 file mkdir $build/reports
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/reports/5_2_maze.log \
-    -bottom_routing_layer met1 -top_routing_layer met5 -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 5 -verbose 1
 
 # Repair antennas left by the detailed route
 set round 0
 while {[check_antennas] && $round < 3} {
     repair_antennas -ratio_margin 10
-    detailed_route -output_drc $build/reports/5_2_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+    detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
     incr round
 }
 check_antennas -report_file $build/reports/5_2_antennas.rpt

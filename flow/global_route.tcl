@@ -79,9 +79,42 @@ pin_access
 set allow_congestion [expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)}]
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose \
     {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
+
+# Write the congestion map: each gcell whose usage passes its capacity, by layer
+# The router's own report lists only some of them, and the map is read before detailed routing.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set map [open $build/reports/5_1_overflow.txt w]
+set total_overflow 0
+puts $map "# layer x_um y_um capacity usage, for every gcell with usage over capacity"
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+        continue
+    }
+    set layer_overflow 0
+    for {set i 0} {$i < [llength $grid_x]} {incr i} {
+        for {set j 0} {$j < [llength $grid_y]} {incr j} {
+            set capacity [$grid getCapacity $layer $i $j]
+            set usage [$grid getUsage $layer $i $j]
+            if {$usage > $capacity} {
+                set layer_overflow [expr {$layer_overflow + $usage - $capacity}]
+                puts $map [format "%s %.2f %.2f %g %g" [$layer getName] \
+                    [expr {[lindex $grid_x $i] / 1000.0}] [expr {[lindex $grid_y $j] / 1000.0}] $capacity $usage]
+            }
+        }
+    }
+    puts [format "global_route: %s overflow %g in the gcell map" [$layer getName] $layer_overflow]
+    set total_overflow [expr {$total_overflow + $layer_overflow}]
+}
+close $map
+
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 10 -format end > $build/reports/5_1_timing_before_antennas.txt
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 3 >> $build/reports/5_1_timing_before_antennas.txt
+report_checks -path_delay min -fields {slew capacitance fanout} -digits 3 >> $build/reports/5_1_timing_before_antennas.txt
 
 # Timing repair stays with the clock-tree stage
 # A repair_design pass on global-route parasitics took 24 minutes and its incremental reroute over 20 more in a trial
@@ -89,7 +122,13 @@ report_worst_slack -min -digits 3
 # detailed routing is repaired there.
 
 # Repair antennas
-repair_antennas -iterations 5 -ratio_margin 30
+# The repair's incremental reroute stops on overflow (GRT-0232 in runs g10 and g10b), whatever -allow_congestion says,
+# so with overflow left the repair waits for the detailed route's own loop.
+if {$total_overflow == 0} {
+    repair_antennas -iterations 5 -ratio_margin 30
+} else {
+    puts [format "global_route: antenna repair skipped, %g overflows left" $total_overflow]
+}
 check_placement -verbose
 check_antennas
 

@@ -82,16 +82,47 @@ module radix2_butterfly (
   logic signed [20:0] sum_q_re;
   logic signed [20:0] sum_q_im;
 
+  // Shift and saturate to 16 bits
+  // The range test reads the sign and bits 19 to 15, so that it takes no comparator chain.
   function automatic logic signed [15:0] scale(input logic signed [20:0] value, input logic shift);
     logic signed [20:0] shifted;
     shifted = shift ? (value >>> 1) : value;
-    if (shifted > 21'sd32767) begin
+    if (!shifted[20] && (|shifted[19:15])) begin
       return 16'sd32767;
     end
-    if (shifted < -21'sd32768) begin
+    if (shifted[20] && !(&shifted[19:15])) begin
       return -16'sd32768;
     end
     return shifted[15:0];
+  endfunction
+
+  // Add two 21-bit words with a parallel-prefix carry network
+  // A ripple carry through 21 bits took over 8 ns at ss after global route (run g10), so the carries are formed in
+  // five levels of generate and propagate terms.
+  function automatic logic [20:0] prefix_add(input logic [20:0] x, input logic [20:0] y);
+    logic [20:0] generate_bits;
+    logic [20:0] propagate_bits;
+    generate_bits  = x & y;
+    propagate_bits = x ^ y;
+    for (int distance = 1; distance < 21; distance = distance * 2) begin
+      // From the top down, so that each level reads the previous level's terms below it
+      for (int bit_index = 20; bit_index >= distance; bit_index--) begin
+        generate_bits[bit_index]  = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - distance]);
+        propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - distance];
+      end
+    end
+    return (x ^ y) ^ {generate_bits[19:0], 1'b0};
+  endfunction
+
+  // Add three 21-bit words and a carry in: one carry-save level, then the prefix adder
+  // The carry in takes bit 0 of the carry word, which the carry-save level leaves free.
+  function automatic logic [20:0] add3(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c,
+                                       input logic carry_in);
+    logic [20:0] save_sum;
+    logic [20:0] save_carry;
+    save_sum   = a ^ b ^ c;
+    save_carry = (a & b) | (a & c) | (b & c);
+    return prefix_add(save_sum, {save_carry[19:0], carry_in});
   endfunction
 
   // Register the inputs beside the arithmetic
@@ -189,17 +220,19 @@ module radix2_butterfly (
   end
 
   // Add the high parts, then shift and saturate
+  // Inverse: p = base + twiddled + carry, q = base - twiddled + carry, with -twiddled as its complement plus one.
+  // Forward: p = base + extra shift, q = twiddled + carry. The operands are chosen first, so one adder serves both.
   always_comb begin
     if (inverse_m3) begin
-      sum_p_re = 21'(base_re_m3) + 21'(twiddled_high_re) + 21'(carry_plus_re);
-      sum_p_im = 21'(base_im_m3) + 21'(twiddled_high_im) + 21'(carry_plus_im);
-      sum_q_re = 21'(base_re_m3) - 21'(twiddled_high_re) + 21'(carry_minus_re);
-      sum_q_im = 21'(base_im_m3) - 21'(twiddled_high_im) + 21'(carry_minus_im);
+      sum_p_re = add3(21'(base_re_m3), 21'(twiddled_high_re), 21'(carry_plus_re), 1'b0);
+      sum_p_im = add3(21'(base_im_m3), 21'(twiddled_high_im), 21'(carry_plus_im), 1'b0);
+      sum_q_re = add3(21'(base_re_m3), ~21'(twiddled_high_re), 21'(carry_minus_re), 1'b1);
+      sum_q_im = add3(21'(base_im_m3), ~21'(twiddled_high_im), 21'(carry_minus_im), 1'b1);
     end else begin
-      sum_p_re = 21'(base_re_m3) + 21'(extra_shift_m3);
-      sum_p_im = 21'(base_im_m3) + 21'(extra_shift_m3);
-      sum_q_re = 21'(twiddled_high_re) + 21'(carry_plus_re);
-      sum_q_im = 21'(twiddled_high_im) + 21'(carry_plus_im);
+      sum_p_re = add3(21'(base_re_m3), 21'd0, 21'd0, extra_shift_m3);
+      sum_p_im = add3(21'(base_im_m3), 21'd0, 21'd0, extra_shift_m3);
+      sum_q_re = add3(21'(twiddled_high_re), 21'(carry_plus_re), 21'd0, 1'b0);
+      sum_q_im = add3(21'(twiddled_high_im), 21'(carry_plus_im), 21'd0, 1'b0);
     end
   end
 
