@@ -52,8 +52,8 @@ Bench runs
 Mutants that no input reaches
 -----------------------------
 
-The mutant check passes its bars (26 of 30 and 17 of 20 at the default
-seed). These survivors remain, because no legal input at the ports can
+The mutant check passes its bars (27 of 30 and 17 of 20 at the default
+seed, ``make bench-check`` at commit 5477570). These survivors remain, because no legal input at the ports can
 show them:
 
 .. list-table::
@@ -74,8 +74,6 @@ show them:
    * - decision clock gate test pin inverted
      - Every register of ``decision_unit`` holds by its own enable, so a
        free-running clock changes no output.
-   * - search port-1 address bit flipped on a port-0 word
-     - It only changes the pins of an idle port.
    * - capture write in cycle 3 of the slot instead of cycle 2
        (bit 0 of ``WRITE_PHASE``)
      - The sync reads use cycles 0, 1, 4 and 5, so the write still meets

@@ -75,7 +75,7 @@ set_routing_layers -signal met1-met4 -clock met4-met5
 # Route
 file mkdir $build/reports
 pin_access
-# A trial that reads the congestion map of a crowded placement sets GRT_ALLOW_CONGESTION=1; the default stops on overflow.
+# With GRT_ALLOW_CONGESTION=1 (flow.mk's default) the route goes on with overflow left; without it, it stops on overflow.
 set allow_congestion [expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)}]
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose \
     {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]

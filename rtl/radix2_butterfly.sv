@@ -96,34 +96,6 @@ module radix2_butterfly (
     return shifted[15:0];
   endfunction
 
-  // Add two 21-bit words with a parallel-prefix carry network
-  // A ripple carry through 21 bits took over 8 ns at ss after global route (run g10), so the carries are formed in
-  // five levels of generate and propagate terms.
-  function automatic logic [20:0] prefix_add(input logic [20:0] x, input logic [20:0] y);
-    logic [20:0] generate_bits;
-    logic [20:0] propagate_bits;
-    generate_bits  = x & y;
-    propagate_bits = x ^ y;
-    for (int distance = 1; distance < 21; distance = distance * 2) begin
-      // From the top down, so that each level reads the previous level's terms below it
-      for (int bit_index = 20; bit_index >= distance; bit_index--) begin
-        generate_bits[bit_index]  = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - distance]);
-        propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - distance];
-      end
-    end
-    return (x ^ y) ^ {generate_bits[19:0], 1'b0};
-  endfunction
-
-  // Add three 21-bit words and a carry in: one carry-save level, then the prefix adder
-  // The carry in takes bit 0 of the carry word, which the carry-save level leaves free.
-  function automatic logic [20:0] add3(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c,
-                                       input logic carry_in);
-    logic [20:0] save_sum;
-    logic [20:0] save_carry;
-    save_sum   = a ^ b ^ c;
-    save_carry = (a & b) | (a & c) | (b & c);
-    return prefix_add(save_sum, {save_carry[19:0], carry_in});
-  endfunction
 
   // Register the inputs beside the arithmetic
   always_ff @(posedge clk) begin
@@ -222,19 +194,32 @@ module radix2_butterfly (
   // Add the high parts, then shift and saturate
   // Inverse: p = base + twiddled + carry, q = base - twiddled + carry, with -twiddled as its complement plus one.
   // Forward: p = base + extra shift, q = twiddled + carry. The operands are chosen first, so one adder serves both.
+  logic [20:0] p_re_a, p_re_b, p_re_c, p_im_a, p_im_b, p_im_c;
+  logic [20:0] q_re_a, q_re_b, q_re_c, q_im_a, q_im_b, q_im_c;
+  logic        p_carry_in, q_carry_in;
+
   always_comb begin
     if (inverse_m3) begin
-      sum_p_re = add3(21'(base_re_m3), 21'(twiddled_high_re), 21'(carry_plus_re), 1'b0);
-      sum_p_im = add3(21'(base_im_m3), 21'(twiddled_high_im), 21'(carry_plus_im), 1'b0);
-      sum_q_re = add3(21'(base_re_m3), ~21'(twiddled_high_re), 21'(carry_minus_re), 1'b1);
-      sum_q_im = add3(21'(base_im_m3), ~21'(twiddled_high_im), 21'(carry_minus_im), 1'b1);
+      {p_re_a, p_re_b, p_re_c} = {21'(base_re_m3), 21'(twiddled_high_re), 21'(carry_plus_re)};
+      {p_im_a, p_im_b, p_im_c} = {21'(base_im_m3), 21'(twiddled_high_im), 21'(carry_plus_im)};
+      {q_re_a, q_re_b, q_re_c} = {21'(base_re_m3), ~21'(twiddled_high_re), 21'(carry_minus_re)};
+      {q_im_a, q_im_b, q_im_c} = {21'(base_im_m3), ~21'(twiddled_high_im), 21'(carry_minus_im)};
+      p_carry_in = 1'b0;
+      q_carry_in = 1'b1;
     end else begin
-      sum_p_re = add3(21'(base_re_m3), 21'd0, 21'd0, extra_shift_m3);
-      sum_p_im = add3(21'(base_im_m3), 21'd0, 21'd0, extra_shift_m3);
-      sum_q_re = add3(21'(twiddled_high_re), 21'(carry_plus_re), 21'd0, 1'b0);
-      sum_q_im = add3(21'(twiddled_high_im), 21'(carry_plus_im), 21'd0, 1'b0);
+      {p_re_a, p_re_b, p_re_c} = {21'(base_re_m3), 21'd0, 21'd0};
+      {p_im_a, p_im_b, p_im_c} = {21'(base_im_m3), 21'd0, 21'd0};
+      {q_re_a, q_re_b, q_re_c} = {21'(twiddled_high_re), 21'(carry_plus_re), 21'd0};
+      {q_im_a, q_im_b, q_im_c} = {21'(twiddled_high_im), 21'(carry_plus_im), 21'd0};
+      p_carry_in = extra_shift_m3;
+      q_carry_in = 1'b0;
     end
   end
+
+  butterfly_adder u_add_p_re (.a(p_re_a), .b(p_re_b), .c(p_re_c), .carry_in(p_carry_in), .sum(sum_p_re));
+  butterfly_adder u_add_p_im (.a(p_im_a), .b(p_im_b), .c(p_im_c), .carry_in(p_carry_in), .sum(sum_p_im));
+  butterfly_adder u_add_q_re (.a(q_re_a), .b(q_re_b), .c(q_re_c), .carry_in(q_carry_in), .sum(sum_q_re));
+  butterfly_adder u_add_q_im (.a(q_im_a), .b(q_im_b), .c(q_im_c), .carry_in(q_carry_in), .sum(sum_q_im));
 
   always_ff @(posedge clk) begin
     p_re <= scale(sum_p_re, extra_shift_m3);
@@ -242,5 +227,51 @@ module radix2_butterfly (
     q_re <= scale(sum_q_re, extra_shift_m3);
     q_im <= scale(sum_q_im, extra_shift_m3);
   end
+
+endmodule
+
+
+// Three-operand 21-bit adder for the butterfly
+// One carry-save level, then a parallel-prefix (Kogge-Stone) carry network of five levels. A ripple carry through
+// 21 bits took 11.2 ns at ss after global route (run g10). Synthesis re-formed the prefix network of a function into a
+// ripple chain again (run g11, -1.105 ns), so each level's generate and propagate terms are kept wires, which the
+// logic optimizer must leave as they are. The carry in takes bit 0 of the carry word, which the carry-save level
+// leaves free.
+
+module butterfly_adder (
+  input  logic [20:0] a,
+  input  logic [20:0] b,
+  input  logic [20:0] c,
+  input  logic        carry_in,
+  output logic [20:0] sum
+);
+
+  logic [20:0] save_sum;
+  logic [20:0] save_carry;
+  logic [20:0] x;
+  logic [20:0] y;
+  (* keep *) logic [20:0] generate_0, generate_1, generate_2, generate_3, generate_4, generate_5;
+  (* keep *) logic [20:0] propagate_0, propagate_1, propagate_2, propagate_3, propagate_4;
+
+  assign save_sum   = a ^ b ^ c;
+  assign save_carry = (a & b) | (a & c) | (b & c);
+  assign x          = save_sum;
+  assign y          = {save_carry[19:0], carry_in};
+
+  // Level n joins each bit with the bit 2^(n-1) below it; bits below that distance keep their terms
+  assign generate_0  = x & y;
+  assign propagate_0 = x ^ y;
+  assign generate_1  = generate_0 | (propagate_0 & (generate_0 << 1));
+  assign propagate_1 = propagate_0 & ((propagate_0 << 1) | 21'h1);
+  assign generate_2  = generate_1 | (propagate_1 & (generate_1 << 2));
+  assign propagate_2 = propagate_1 & ((propagate_1 << 2) | 21'h3);
+  assign generate_3  = generate_2 | (propagate_2 & (generate_2 << 4));
+  assign propagate_3 = propagate_2 & ((propagate_2 << 4) | 21'hf);
+  assign generate_4  = generate_3 | (propagate_3 & (generate_3 << 8));
+  assign propagate_4 = propagate_3 & ((propagate_3 << 8) | 21'hff);
+  assign generate_5  = generate_4 | (propagate_4 & (generate_4 << 16));
+
+  // Bit i takes the carry out of bits i-1 to 0
+  assign sum = propagate_0 ^ {generate_5[19:0], 1'b0};
 
 endmodule

@@ -3,10 +3,14 @@ include = "signoff/bootstrap_detector.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; a trial run in another folder is judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # Kit SRAMs with the bench's own models and antenna-annotated LEF copies
 [[macro]]
