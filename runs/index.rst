@@ -271,3 +271,63 @@ something.
      -
      -
      - :doc:`p08_placer_padding`
+   * - p10 committed placement on a new machine
+     - c9e4294
+     - clock tree, repaired
+     - +0.006 (after tree)
+     -
+     - +0.101
+     -
+     -
+     - 3,836,461 (with macros)
+     - :doc:`g10_route_p10`
+   * - p10b the same at density 0.52
+     - c9e4294
+     - clock tree, repaired
+     - 0.000 (after tree)
+     -
+     - +0.100
+     -
+     -
+     - 3,848,411 (with macros)
+     - :doc:`g10_route_p10`
+   * - g10 global route of p10
+     - c9e4294 and the map of 5477570
+     - global route; antenna repair stopped on congestion
+     - -1.584 (global-route parasitics)
+     -
+     - -0.031
+     - 2,040 (met1 1,339, met3 480)
+     -
+     -
+     - :doc:`g10_route_p10`
+   * - g10b global route of p10b
+     - c9e4294
+     - global route; antenna repair stopped on congestion
+     - -1.627 (global-route parasitics)
+     -
+     - -0.022
+     - 2,601 (met1 2,018, met3 408)
+     -
+     -
+     - :doc:`g10_route_p10`
+   * - g11a global route of p10, met1 0.30 and met2 0.25
+     - working tree of 5477570
+     - global route
+     -
+     -
+     -
+     - 1,865 (met1 1,359, met5 169)
+     -
+     -
+     - :doc:`g11_layer_adjustments`
+   * - p11a and g11b first prefix adder (function)
+     - 5477570
+     - global route
+     - -1.105 (global-route parasitics)
+     -
+     - +0.082
+     - 2,422 (met1 1,501, met3 555)
+     -
+     -
+     - :doc:`g11_layer_adjustments`
