@@ -16,8 +16,10 @@ detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/
     -drc_report_iter_step 5 -verbose 1
 
 # Repair antennas left by the detailed route
+# Each round reroutes most of the block (about 20 minutes at 8 threads in run r01, where 1,257 nets with violations
+# fell to 223 after the first), so two rounds are run and what is left is reported.
 set round 0
-while {[check_antennas] && $round < 3} {
+while {[check_antennas] && $round < 2} {
     repair_antennas -ratio_margin 10
     detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
     incr round

@@ -2,6 +2,7 @@
 
 set stage_input 4_cts.odb
 source flow/load.tcl
+set ::rule_padding_only 1
 source flow/padding.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1

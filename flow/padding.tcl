@@ -28,5 +28,9 @@ puts "padding: one site each side of [llength $padded_masters] masters"
 
 # Spread the reference generator
 # Its PN table and read multiplexers hold 35,000 pins in 0.1 mm2, where global route overflowed on met1 and met3 in run g08.
-# Two sites each side of its cells (more than the rule's one) lower its density by about a third.
-set_placement_padding -instances [get_cells u_reference/*] -left 2 -right 2
+# Two sites each side of its cells (more than the rule's one) lower its density by about a third. It guides placement
+# only: the stages from global route on, which move no cell but the antenna diodes, check the rule's one site, since
+# the tree's last legalization left 11 of its cells with less than two in run p11 (DPL-0011).
+if {![info exists ::rule_padding_only] || !$::rule_padding_only} {
+    set_placement_padding -instances [get_cells u_reference/*] -left 2 -right 2
+}
