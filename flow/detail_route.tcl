@@ -2,6 +2,10 @@
 
 set stage_input 5_1_global_route.odb
 source flow/load.tcl
+# The antenna diodes of the repair rounds below are legalized beside padded cells, so the rule's padding is set here too:
+# without it the rounds of run r01 put diodes into 881 padded sites.
+set ::rule_padding_only 1
+source flow/padding.tcl
 set ::clock_tree_built 1
 read_sdc $stage_sdc
 set_propagated_clock [all_clocks]
