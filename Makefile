@@ -31,6 +31,8 @@ ci-floorplan: ci-place
 # Sign-off from a clean checkout: the flow to GDS in build/flow, then the sign-off command and the project's own checks
 SIGNOFF_BUILD = build/flow
 SIGNOFF_OUT = build/signoff/full
+# Parallel sign-off jobs: the gate-level bench runs on the final netlist took about two hours at 4 in run r01
+SIGNOFF_JOBS ?= 12
 REPORTS = build/reports
 
 signoff:
@@ -43,7 +45,7 @@ signoff:
 signoff-only:
 	mkdir -p $(REPORTS)
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT) 2>&1 | tee $(REPORTS)/signoff.log || true; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(REPORTS)/signoff.log || true; \
 	tail -n 1 $(REPORTS)/signoff.log | grep "^SIGNOFF PASS" || failed=1; \
 	openroad -python -no_splash -exit scripts/check_rules.py $(SIGNOFF_BUILD)/6_final.odb 2>&1 | tee $(REPORTS)/check_rules.log || failed=1; \
 	ODB=$(SIGNOFF_BUILD)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \

@@ -2,9 +2,12 @@ Integration notes
 =================
 
 ``bootstrap_detector`` is a hard block for the receiver's chip top. This
-page lists what you need to place and connect it. The hand-off views (GDS, LEF abstract,
-Liberty per corner, netlist, SPEF and SDC) are not built yet, because the
-block is not routed, so the figures below come from the placed design.
+page lists what you need to place and connect it. ``make signoff`` writes
+the GDS, DEF, database, netlists (with and without supplies), SPEF and SDC
+of the routed block in ``build/flow`` (``6_final.*``); run r02 made them.
+A LEF abstract and Liberty timing views per corner are not written yet,
+and the block is not signed off (see the README), so take the figures
+below as those of a block still in closure.
 
 Outline and pins
 ----------------
@@ -15,7 +18,7 @@ Outline and pins
    * - Item
      - Value
    * - die
-     - 3388.82 x 2268.48 um (run p02)
+     - 3394.34 x 2271.20 um (run r02)
    * - signal layers
      - met1 to met4; the block's pins are on the edges given in
        ``interface.rst``
