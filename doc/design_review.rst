@@ -157,14 +157,28 @@ run that covers it. Bench runs are the ``+test=`` runs of
 Status
 ------
 
-At commit 8262073 the bench runs named above pass, including
+At commit f569f36 (RTL freeze) the bench runs named above pass, including
 ``review_cfo`` (R5, R15), ``review_alarm`` (R7, R16), ``resets`` (R2, R3,
 R16, R18), ``noise`` (R7) and ``workload`` (R1), and the transform's
-assertions for R1 and R9 hold in every run. The rules script implements
-R6 and R17 and has passed on the power grid of the floorplan (0 straps or
-vias on reserved tracks), but has not run on a routed database. The trunk
-estimate for R14 gives 2.78 ns at floorplan; the trial clock tree of run
-c01 missed both insertion delay and skew, which stays open. R8, R10, R11,
-R12 and R13 wait for the first full sign-off run on a routed database. The
-first global route (run g01) overflowed in the middle band, not in the
-gaps.
+assertions for R1 and R9 hold in every run (``make bench-check``).
+
+Run r02, the first whole ``signoff run`` on a routed database, adds:
+
+* R8 and R10: the gate-level runs on the synthesized and the final
+  netlist, from three random starts and from all ones, pass (gatesim, 24 of
+  24 items).
+* R11: the electrical check fails, but not on the SRAM address and mask
+  pins, which are listed: it fails on slew elsewhere (2,949 pins at ss)
+  and on P0's read-data load (132 fF). Open.
+* R12: static drop 0.66% against 3%, with the edge pins as sources (ir
+  passes).
+* R13: the congestion maps of g10 and g12 show overflow at the reference
+  generator, across P1 and along the south macro row, not in the gaps
+  between macro columns; the gaps were widened to 133.86 um.
+* R14: on extracted parasitics the core clock's insertion is 4.270 ns
+  against 3.5 and its skew 0.781 ns against 0.6 (``scripts/clock_report.tcl``).
+  Open.
+* R6 and R17: the rules script on r02 finds 4 shapes of ``fabric_clk`` on
+  reserved met4 tracks at its pin, outside the exempt strips, and fails, as
+  it must on a database with a wire on a reserved track; 789 shapes are
+  exempt in the strips beyond the macros' top and bottom edges only. Open.

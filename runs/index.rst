@@ -331,3 +331,43 @@ something.
      -
      -
      - :doc:`g11_layer_adjustments`
+   * - r01 detailed route of g10, trial sign-off
+     - working tree of f569f36
+     - GDS; trial sign-off to gatesim (stopped there)
+     - -1.104 (sign-off timing report, ss, ``func``)
+     -
+     - +0.119 (ff, ``func``)
+     - 2,040 at global route
+     - 0 routing; KLayout DRC and LVS pass; 29 antenna nets
+     - 7,130,732 with fill and decap
+     - :doc:`r01_first_detailed_route`
+   * - p11 placement and tree of the kept-term adder
+     - f569f36
+     - clock tree, repaired
+     - +0.003 (after tree)
+     -
+     - +0.101
+     -
+     -
+     - 3,879,648 (with macros, at global route)
+     - :doc:`r02_full_flow`
+   * - g12 global route of p11
+     - 5fc20ee
+     - global route with overflow
+     - -1.240 (global-route parasitics)
+     - -33.9
+     - +0.068
+     - 2,954 (met1 2,226, met3 466)
+     -
+     -
+     - :doc:`r02_full_flow`
+   * - r02 detailed route, fill, GDS and the whole sign-off
+     - 5fc20ee (stages), 4c3af39 (sign-off)
+     - GDS and ``signoff run``, both modes
+     - -0.401 (sign-off, ss, ``func``)
+     - -7.8
+     - met at every corner
+     - 2,954 at global route
+     - 28 after the last router pass; 7 in sign-off's routing check
+     - 7,150,061 with fill and decap
+     - :doc:`r02_full_flow`

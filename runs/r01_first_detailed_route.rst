@@ -19,8 +19,12 @@ it stopped on the trunks' met5 guides (DRT-0155).
 
 The whole ``signoff run`` judged it with ``-D build=build/pS`` (synthesis
 netlist of c9e4294 made again in a worktree; the checkout's RTL was that of
-f569f36, equal by ``scripts/butterfly_equiv.sh``). This was a trial of the
-sign-off chain before run r02; its results:
+f569f36, equal by ``scripts/butterfly_equiv.sh``), at 4 jobs. This was a
+trial of the sign-off chain before run r02. It was stopped after 1 hour 45
+minutes, in the gate-level runs on the final netlist, to give r02 the
+machine, so it gave no verdict; its timing reports (ss, ``func``) read a
+worst setup slack of -1.104 ns on the ripple-carry RTL and a worst hold
+slack of +0.119 ns at ff. The checks that ended:
 
 .. list-table::
    :header-rows: 1
