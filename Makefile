@@ -34,6 +34,9 @@ SIGNOFF_OUT = build/signoff/full
 # Parallel sign-off jobs: the gate-level bench runs on the final netlist took about two hours at 4 in run r01
 SIGNOFF_JOBS ?= 12
 REPORTS = build/reports
+# The full run records its main figures in runs/signoff.csv, which is committed with the run's record; the check 'record'
+# compares later runs with it.
+SIGNOFF_RECORD ?= --record
 
 signoff:
 	$(MAKE) FLOW_BUILD=$(SIGNOFF_BUILD) $(SIGNOFF_BUILD)/6_final.gds
@@ -45,7 +48,7 @@ signoff:
 signoff-only:
 	mkdir -p $(REPORTS)
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(REPORTS)/signoff.log || true; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) 2>&1 | tee $(REPORTS)/signoff.log || true; \
 	tail -n 1 $(REPORTS)/signoff.log | grep "^SIGNOFF PASS" || failed=1; \
 	openroad -python -no_splash -exit scripts/check_rules.py $(SIGNOFF_BUILD)/6_final.odb 2>&1 | tee $(REPORTS)/check_rules.log || failed=1; \
 	ODB=$(SIGNOFF_BUILD)/6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \

@@ -47,7 +47,7 @@
     {
       "port": "fabric_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

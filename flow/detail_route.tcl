@@ -21,9 +21,9 @@ detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/
 
 # Repair antennas left by the detailed route
 # Each round reroutes most of the block (about 20 minutes at 8 threads in run r01, where 1,257 nets with violations
-# fell to 223 after the first), so two rounds are run and what is left is reported.
+# fell to 223 after the first), so one round is run here and the repair stage after it runs more on what is left.
 set round 0
-while {[check_antennas] && $round < 2} {
+while {[check_antennas] && $round < 1} {
     repair_antennas -ratio_margin 10
     detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
     incr round

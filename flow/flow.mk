@@ -75,7 +75,7 @@ $(FLOW_BUILD)/3_3_resize.odb: $(FLOW_BUILD)/3_2_scan_stitch.odb flow/resize.tcl 
 $(FLOW_BUILD)/3_5_detail_place.odb: $(FLOW_BUILD)/3_3_resize.odb flow/detail_place.tcl flow/padding.tcl $(STAGE_DEPS)
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOG)/3_5_detail_place.log
 
-.PHONY: cts route finish gds
+.PHONY: cts route eco finish gds
 
 # Clock tree
 cts: $(FLOW_BUILD)/4_cts.odb
@@ -92,12 +92,19 @@ $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tc
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl $(STAGE_DEPS)
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG)/5_2_route.log
 
+# Repair on extracted parasitics
+eco: $(FLOW_BUILD)/5_3_eco.odb
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/padding.tcl $(STAGE_DEPS)
+	EXTRACT_INPUT=5_2_route.odb EXTRACT_OUTPUT=5_3_eco_before.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG)/5_3_extract.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG)/5_3_eco.log
+
 # Fill and final views
 FINAL_VIEWS = $(addprefix $(FLOW_BUILD)/6_final,.odb .def .v _power.v .sdc .spef)
 
 finish: $(FINAL_VIEWS)
 
-$(FINAL_VIEWS) &: $(FLOW_BUILD)/5_2_route.odb flow/finish.tcl $(STAGE_DEPS)
+$(FINAL_VIEWS) &: $(FLOW_BUILD)/5_3_eco.odb flow/finish.tcl $(STAGE_DEPS)
 	mkdir -p $(LOG)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG)/6_finish.log
 

@@ -107,6 +107,8 @@ foreach net_name {VPWR VGND} {
 
 # Block the reserved tracks outside macro footprints
 # A 2 um strip beyond each macro's top and bottom edge stays open, because the macros' met4 pins there sit off the track grid and need access.
+# The blockage runs from die edge to die edge: one that ended at the core let fabric_clk's route jog onto a reserved
+# track below the core, beside its pin (run r02, rule c).
 set access 2000
 set half_width 150
 set macro_boxes {}
@@ -128,7 +130,7 @@ foreach x $reserved {
         lappend cuts [list [expr {$y0 - $access}] [expr {$y1 + $access}]]
         incr exemptions 2
     }
-    set y [$core yMin]
+    set y [$die yMin]
     foreach cut [lsort -integer -index 0 $cuts] {
         lassign $cut cut_low cut_high
         if {$cut_low > $y} {
@@ -137,8 +139,8 @@ foreach x $reserved {
         }
         set y [expr {max($y, $cut_high)}]
     }
-    if {$y < [$core yMax]} {
-        odb::dbObstruction_create $block $met4 [expr {$x - $half_width}] $y [expr {$x + $half_width}] [$core yMax]
+    if {$y < [$die yMax]} {
+        odb::dbObstruction_create $block $met4 [expr {$x - $half_width}] $y [expr {$x + $half_width}] [$die yMax]
         incr obstructions
     }
 }

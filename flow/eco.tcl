@@ -1,0 +1,152 @@
+# Repair on extracted parasitics
+# A scripted ECO round on the routed database: extraction, slew, capacitance, setup and hold repair, legalization of the
+# new and resized cells only, an incremental global route, a detailed route of the changed nets, and antenna rounds.
+# Run r02 left 2,949 slew and 4 capacitance misses and -0.401 ns of setup at ss after routing, where no repair had
+# seen routed wires, and 67 nets over the antenna rule.
+
+set stage_input 5_2_route.odb
+source flow/load.tcl
+set ::rule_padding_only 1
+source flow/padding.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $stage_sdc
+set_propagated_clock [all_clocks]
+file mkdir $build/reports
+
+# Read the routed parasitics
+# flow/extract.tcl wrote them in a process of its own. The platform's extraction rules have one corner, so both timing
+# corners read the same parasitics.
+read_spef $build/5_3_eco_before.spef
+
+proc report_stage {tag} {
+    upvar build build
+    puts "eco: $tag"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout > $::build/reports/5_3_eco_checks_$tag.txt
+    report_checks -path_delay max -group_path_count 10 -format end > $::build/reports/5_3_eco_timing_$tag.txt
+    report_checks -path_delay max -fields {slew capacitance fanout} -digits 3 >> $::build/reports/5_3_eco_timing_$tag.txt
+    report_checks -path_delay min -fields {slew capacitance fanout} -digits 3 >> $::build/reports/5_3_eco_timing_$tag.txt
+    puts "eco: $tag slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+}
+report_stage before
+
+# Note each cell's master and place, and each net's pin count
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    dict set before_nets [$net getName] [llength [$net getITerms]]
+}
+
+# Repair
+# The route's layers are the global route stage's: signals on met1 to met4, the clock trunks on met4 and met5.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+set_routing_layers -signal met1-met4 -clock met4-met5
+global_route -start_incremental -allow_congestion
+# Wires longer than 1 mm are split too: the worst antenna nets of run r02 were the search engine's address wires of
+# several millimetres into the macro wrappers (w_p0_addr, ratio 11,442 against 7,570), and the worst slew a 3.2 ns one.
+repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 1000
+# The platform's extraction read run r02's worst setup 0.21 ns better than sign-off's at ss, hence the margin.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+
+# Legalize the new and resized cells only
+set moved_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} {
+        continue
+    }
+    if {[lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+# A padding miss left by an earlier stage fails the check; the rules script counts those, so the stage goes on.
+if {[catch {check_placement -verbose} message]} {
+    puts "eco: placement check failed: $message"
+}
+
+# Drop the wires of every net that touches a new, resized or moved cell, or whose pins changed
+set dirty [dict create]
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    if {[dict exists $before_cells $name]} {
+        if {[dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            continue
+        }
+        incr changed_cells
+    } else {
+        incr new_cells
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set dirty [$net getName] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] != [llength [$net getITerms]]} {
+        dict set dirty $name 1
+    }
+}
+set destroyed 0
+foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: $new_cells new cells, $changed_cells resized or moved, wires of $destroyed nets dropped for rerouting"
+global_route -end_incremental -allow_congestion
+
+# Detailed route of the changed nets
+# The detailed router keeps the routed wires and routes the nets without them; its layer range is the signal range.
+set_routing_layers -signal met1-met5 -clock met4-met5
+detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+
+# Antenna rounds
+set round 0
+while {[check_antennas] && $round < 2} {
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+    incr round
+}
+check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
+
+# Save, then report on new parasitics
+write_db $build/5_3_eco.odb
+write_def $build/5_3_eco.def
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_eco_after.spef
+read_spef $build/5_3_eco_after.spef
+report_stage after
