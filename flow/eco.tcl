@@ -36,7 +36,7 @@ report_stage before
 # Note each cell's master and place, and each net's pin count
 set before_cells [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+    if {[[$inst getMaster] isBlock]} {
         continue
     }
     dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -62,21 +62,21 @@ repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
 # Legalize the new and resized cells only
-set moved_cells {}
+# Unchanged placed cells are locked for the legalizer and set free again after it; the tree's cells are fixed already.
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before_cells $name]} {
+    if {![dict exists $before_cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
         continue
     }
     if {[lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 # A padding miss left by an earlier stage fails the check; the rules script counts those, so the stage goes on.
 if {[catch {check_placement -verbose} message]} {
