@@ -128,6 +128,19 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(KLAYOUT_TECH) $(SRAM_GDS)
 	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG)/6_gds.log
 	if grep -E "Invalid via name|not found in LEF" $(LOG)/6_gds.log; then rm $@; exit 1; fi
 
+# Hand-off views from the final database and the sign-off run's parasitics, one session a corner
+VIEW_DIR = build/views
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_SPEF_DIR ?= build/signoff/full/parasitics
+
+.PHONY: views
+views: $(FLOW_BUILD)/6_final.odb flow/views.tcl
+	mkdir -p $(LOG)
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEW_SPEF=$(VIEW_SPEF_DIR)/$$corner.spef VIEW_DIR=$(VIEW_DIR) \
+	        $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG)/views_$$corner.log; \
+	done
+
 # Reports on the placed design
 place-report: $(FLOW_BUILD)/3_5_detail_place.odb flow/report_timing.tcl
 	MODE=func $(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(LOG)/3_5_timing_func.log
