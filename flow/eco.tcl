@@ -130,17 +130,71 @@ global_route -end_incremental -allow_congestion
 
 # Detailed route of the changed nets
 # The detailed router keeps the routed wires and routes the nets without them; its layer range is the signal range.
+# Each route writes its violations anew, so that the report always belongs to the last route.
 set_routing_layers -signal met1-met5 -clock met4-met5
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+proc route_changed {} {
+    file delete -force $::build/reports/5_3_eco_drc.rpt
+    detailed_route -output_drc $::build/reports/5_3_eco_drc.rpt -verbose 1
+}
+route_changed
 
 # Antenna rounds
 set round 0
 while {[check_antennas] && $round < 2} {
     repair_antennas -ratio_margin 10
-    detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+    route_changed
     incr round
 }
 check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
+
+# Reroute the nets of the violations left
+# The trial of this stage on r02's database ended its detailed route at 7 violations, signal wires shorted to the met5
+# straps or to P1's met4 pins at the macros' edges, where the router's repair passes stopped improving. The nets named in
+# the report lose their wires and are routed again from their guides, at most twice.
+proc violation_nets {report} {
+    set nets [dict create]
+    set count 0
+    if {![file exists $report]} {
+        return [list 0 {}]
+    }
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            if {$name ni {VPWR VGND}} {
+                dict set nets $name 1
+            }
+        }
+    }
+    close $file
+    return [list $count [dict keys $nets]]
+}
+for {set attempt 0} {$attempt < 2} {incr attempt} {
+    lassign [violation_nets $build/reports/5_3_eco_drc.rpt] count names
+    puts "eco: $count routing violations on [llength $names] signal nets"
+    if {$count == 0 || [llength $names] == 0} {
+        break
+    }
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            puts "eco: net $name of the report not found"
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    route_changed
+}
+lassign [violation_nets $build/reports/5_3_eco_drc.rpt] count names
+puts "eco: $count routing violations left"
+check_antennas
 
 # Save, then report on new parasitics
 write_db $build/5_3_eco.odb
