@@ -138,69 +138,11 @@ proc route_changed {} {
 }
 route_changed
 
-# Antenna rounds
-set round 0
-while {[check_antennas] && $round < 2} {
-    repair_antennas -ratio_margin 10
-    route_changed
-    incr round
-}
-check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
+write_db $build/5_3_eco_route.odb
 
-# Reroute the nets of the violations left
-# The trial of this stage on r02's database ended its detailed route at 7 violations, signal wires shorted to the met5
-# straps or to P1's met4 pins at the macros' edges, where the router's repair passes stopped improving. The nets named in
-# the report lose their wires and are routed again from their guides, at most twice.
-proc violation_nets {report} {
-    set nets [dict create]
-    set count 0
-    if {![file exists $report]} {
-        return [list 0 {}]
-    }
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-        if {[string match "violation type:*" $line]} {
-            incr count
-        }
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-            if {$name ni {VPWR VGND}} {
-                dict set nets $name 1
-            }
-        }
-    }
-    close $file
-    return [list $count [dict keys $nets]]
-}
-for {set attempt 0} {$attempt < 2} {incr attempt} {
-    lassign [violation_nets $build/reports/5_3_eco_drc.rpt] count names
-    puts "eco: $count routing violations on [llength $names] signal nets"
-    if {$count == 0 || [llength $names] == 0} {
-        break
-    }
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            puts "eco: net $name of the report not found"
-            continue
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    route_changed
-}
-lassign [violation_nets $build/reports/5_3_eco_drc.rpt] count names
-puts "eco: $count routing violations left"
-check_antennas
-
-# Save, then report on new parasitics
-write_db $build/5_3_eco.odb
-write_def $build/5_3_eco.def
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco_after.spef
-read_spef $build/5_3_eco_after.spef
-report_stage after
+# Antenna rounds and the last reroutes run in a process of their own
+# The trial on r02's database stopped at the first antenna round's route: after the incremental global route with overflow
+# left, the detailed router refuses the guides (DRT-0352). A new process reads the routed database and its guides, as the
+# detailed-route stage's antenna rounds do.
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+exec openroad -no_splash -no_init -exit -threads $threads flow/eco_antennas.tcl >@ stdout 2>@ stderr

@@ -95,7 +95,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_rout
 # Repair on extracted parasitics
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/padding.tcl $(STAGE_DEPS)
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_antennas.tcl flow/extract.tcl flow/padding.tcl $(STAGE_DEPS)
 	EXTRACT_INPUT=5_2_route.odb EXTRACT_OUTPUT=5_3_eco_before.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG)/5_3_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG)/5_3_eco.log
 
