@@ -29,9 +29,11 @@ proc report_stage {tag} {
     puts "eco: $tag slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 }
 
-# Antenna rounds
+# Antenna round
+# One round here, after the detailed-route stage's one: each takes about 20 minutes, most of it in repair passes that
+# stay at the same dozen violations (the trial on r02: 67 nets with violations fell to 17 in one round).
 set round 0
-while {[check_antennas] && $round < 2} {
+while {[check_antennas] && $round < 1} {
     repair_antennas -ratio_margin 10
     route_changed
     incr round
@@ -41,7 +43,7 @@ check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
 # Reroute the nets of the violations left
 # The trial of this stage on r02's database ended its detailed route at 7 violations, signal wires shorted to the met5
 # straps or to P1's met4 pins at the macros' edges, where the router's repair passes stopped improving. The nets named in
-# the report lose their wires and are routed again from their guides, at most twice.
+# the report lose their wires and are routed again from their guides, once.
 proc violation_nets {report} {
     set nets [dict create]
     set count 0
@@ -62,7 +64,7 @@ proc violation_nets {report} {
     close $file
     return [list $count [dict keys $nets]]
 }
-for {set attempt 0} {$attempt < 2} {incr attempt} {
+for {set attempt 0} {$attempt < 1} {incr attempt} {
     lassign [violation_nets $build/reports/5_3_eco_drc.rpt] count names
     puts "eco: $count routing violations on [llength $names] signal nets"
     if {$count == 0 || [llength $names] == 0} {
