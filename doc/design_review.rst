@@ -182,3 +182,15 @@ Run r02, the first whole ``signoff run`` on a routed database, adds:
   reserved met4 tracks at its pin, outside the exempt strips, and fails, as
   it must on a database with a wire on a reserved track; 789 shapes are
   exempt in the strips beyond the macros' top and bottom edges only. Open.
+
+Run r03, built by ``make signoff`` in a fresh clone, changes:
+
+* R11: slew misses fall to 1,204 pins at ss, now worst at antenna diodes on
+  long nets, and capacitance misses rise to 44, at long-wire repeaters and
+  the macros' read data; the SRAM address and mask pins stay listed. Open.
+* R12: static drop 0.66% on VPWR and 0.64% on VGND against 3%.
+* R14: insertion 4.303 ns against 3.5 and skew 0.679 ns against 0.6.
+  Open.
+* R6 and R17: the reserved met4 tracks pass on r03 (0 shapes, 789 exempt),
+  with the blockage from die edge to die edge.
+

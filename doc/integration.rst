@@ -4,10 +4,14 @@ Integration notes
 ``bootstrap_detector`` is a hard block for the receiver's chip top. This
 page lists what you need to place and connect it. ``make signoff`` writes
 the GDS, DEF, database, netlists (with and without supplies), SPEF and SDC
-of the routed block in ``build/flow`` (``6_final.*``); run r02 made them.
-A LEF abstract and Liberty timing views per corner are not written yet,
-and the block is not signed off (see the README), so take the figures
-below as those of a block still in closure.
+of the routed block in ``build/flow`` (``6_final.*``); ``make views`` then
+writes ``build/views/bootstrap_detector.lef`` (abstract) and
+``bootstrap_detector_CORNER.lib`` for ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95, each corner in a session of its own with the sign-off run's
+parasitics of that corner and without the SDC's port driver. Run r03 made
+them. The block is not signed off (see the README), so take the figures
+below as those of a block still in closure; its timing rests on the SRAMs'
+typical-only views, so the models are estimates.
 
 Outline and pins
 ----------------
@@ -18,7 +22,7 @@ Outline and pins
    * - Item
      - Value
    * - die
-     - 3394.34 x 2271.20 um (run r02)
+     - 3400.32 x 2273.92 um (run r03; the abstract's SIZE)
    * - signal layers
      - met1 to met4; the block's pins are on the edges given in
        ``interface.rst``

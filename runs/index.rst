@@ -371,3 +371,23 @@ something.
      - 28 after the last router pass; 7 in sign-off's routing check
      - 7,150,061 with fill and decap
      - :doc:`r02_full_flow`
+   * - c04 smaller leaf clusters (trial on r02's placement)
+     - working tree of 7483a68's parent with the trial tree
+     - clock tree, stopped at repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`c04_smaller_leaf_clusters`
+   * - r03 clean-checkout build with the repair stage, GDS and the whole sign-off
+     - 7483a68 (to detailed route), 860f730 (repair stage on)
+     - GDS and ``signoff run``, both modes
+     - -0.319 (sign-off, ss, ``func``)
+     - -3.9
+     - +0.023 (ff)
+     - 2,930 at global route
+     - 2 in sign-off's routing check; KLayout DRC 2 (m5.2, npc.2); LVS no fault
+     - 7,150,781 with fill and decap
+     - :doc:`r03_clean_checkout`
