@@ -46,6 +46,9 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # Their scan twin, sedfxtp, costs 0.39 ns on every path at ss against 0.18 ns for sdfxtp.
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
+# Map small arrays word by word, so that each register keeps its element's name
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_arrays.tcl
+
 # Run
 export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1

@@ -258,20 +258,52 @@ foreach tap $taps {
 }
 set taps $kept
 
-# Hang one leaf buffer below a cluster driver
-# The cluster's gate clone (or the buffer in place of a gate) drives only a leaf buffer beside it, because a clone is too
-# weak at ss to drive the registers or more than one leaf over a wider area.
+# Split a group of sinks into parts of at most limit sinks and span um
+# The span is the half perimeter of the box around the sinks; a part of leaf_min sinks or fewer is not split further.
+proc split_span {sinks limit span} {
+    set parts {}
+    foreach part [split_sinks $sinks $limit] {
+        set x_values [lsort -integer [lmap sink $part {lindex $sink 1}]]
+        set y_values [lsort -integer [lmap sink $part {lindex $sink 2}]]
+        set width [expr {[lindex $x_values end] - [lindex $x_values 0] + [lindex $y_values end] - [lindex $y_values 0]}]
+        if {[llength $part] <= $::leaf_min || $width <= $span * $::dbu} {
+            lappend parts $part
+            continue
+        }
+        lappend parts {*}[split_span $part [expr {([llength $part] + 1) / 2}] $span]
+    }
+    return $parts
+}
+
+# Hang leaf buffers below a cluster driver
+# The cluster's gate clone (or the buffer in place of a gate) drives only leaf buffers beside it, because a clone is too
+# weak at ss to drive the registers. In run r02 each cluster of up to 32 registers had one leaf buffer, and the clock-pin
+# slew at tt passed 150 ps at 4,349 of 11,036 pins, at 57 of the 58 leaves whose sinks spanned 600 um or more and at 83
+# of the 111 spanning 300 to 600 um (runs/leaf_slew_r02.txt). Now a cluster whose registers span more than 400 um is
+# halved (more clusters on the tap), and a leaf whose registers span more than 300 um is halved below the same driver,
+# down to 8 registers. Trials on r03's placement, judged by clock-pin slew at ss on placement parasitics (record c05):
+# pins over 250 ps fell from 3,073 to 143, and the balancing target stayed at 3.785 ns against 3.778. Splitting leaves
+# alone raised the target to 4.067 ns, since each clone then drives more; trial c04's smaller clusters everywhere put
+# two and a half times the load on the taps and drove the balancing chains away.
 set cluster_size 32
+set cluster_span 400
+set leaf_size 32
+set leaf_span 300
+set leaf_min 8
 set balance_points {}
 proc hang_leaf {name driver_net sinks} {
-    lassign [centre $sinks] x y
-    set leaf_net [trunk_cell $::leaf_master clock_leaf_$name $x $y $driver_net]
     set pins {}
-    foreach sink $sinks {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $leaf_net
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set index 0
+    foreach part [split_span $sinks $::leaf_size $::leaf_span] {
+        lassign [centre $part] x y
+        set leaf_net [trunk_cell $::leaf_master clock_leaf_${name}_$index $x $y $driver_net]
+        foreach sink $part {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $leaf_net
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        incr index
     }
     return $pins
 }
@@ -296,7 +328,7 @@ foreach tap $taps {
             }
         }
         set cluster 0
-        foreach cluster_sinks [split_sinks $registers $cluster_size] {
+        foreach cluster_sinks [split_span $registers $cluster_size $cluster_span] {
             if {[llength $cluster_sinks] == 0} {
                 continue
             }
@@ -314,7 +346,7 @@ foreach tap $taps {
             continue
         }
         set cluster 0
-        foreach cluster_sinks [split_sinks $group($tap_name,$unit) $cluster_size] {
+        foreach cluster_sinks [split_span $group($tap_name,$unit) $cluster_size $cluster_span] {
             lassign [centre $cluster_sinks] x y
             set name ${tap_name}_${unit}_gate_$cluster
             set clone [odb::dbInst_create $block $gate_master $name]

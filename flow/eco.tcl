@@ -1,10 +1,16 @@
 # Repair on extracted parasitics
-# A scripted ECO round on the routed database: extraction, slew, capacitance, setup and hold repair, legalization of the
-# new and resized cells only, an incremental global route, a detailed route of the changed nets, and antenna rounds.
+# A scripted ECO round on the routed database: slew, capacitance, setup and hold repair on extracted parasitics,
+# legalization of the new, resized and misplaced cells only, an incremental global route and a detailed route of the
+# changed nets. flow/eco_antennas.tcl runs an antenna round before it (and extracts its result) and one after it.
 # Run r02 left 2,949 slew and 4 capacitance misses and -0.401 ns of setup at ss after routing, where no repair had
-# seen routed wires, and 67 nets over the antenna rule.
+# seen routed wires, and 67 nets over the antenna rule. Run r03 repaired after its first antenna round but before its
+# second, whose diodes and reroutes then left 1,204 slew and 44 capacitance misses at sign-off.
 
-set stage_input 5_2_route.odb
+set stage_input 5_3_eco_antennas.odb
+# Repair times the functional mode, as sign-off does. With the flow SDC, whose test controls are free, run r03's
+# repair spent itself on test_mode into the clock gates' SCE pins, which both sign-off modes hold constant, and ended
+# 0.035 ns worse than it began. Hold is repaired with the test controls free as well, below.
+set stage_sdc flow/sdc/bootstrap_detector_func.sdc
 source flow/load.tcl
 set ::rule_padding_only 1
 source flow/padding.tcl
@@ -15,9 +21,9 @@ set_propagated_clock [all_clocks]
 file mkdir $build/reports
 
 # Read the routed parasitics
-# flow/extract.tcl wrote them in a process of its own. The platform's extraction rules have one corner, so both timing
-# corners read the same parasitics.
-read_spef $build/5_3_eco_before.spef
+# flow/eco_antennas.tcl wrote them in its own process after its antenna round. The platform's extraction rules have
+# one corner, so both timing corners read the same parasitics.
+read_spef $build/5_3_eco_antennas.spef
 
 proc report_stage {tag} {
     upvar build build
@@ -54,19 +60,32 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met4-met5
 global_route -start_incremental -allow_congestion
-# Wires longer than 1 mm are split too: the worst antenna nets of run r02 were the search engine's address wires of
+# Wires longer than 600 um are split too. The worst antenna nets of run r02 were the search engine's address wires of
 # several millimetres into the macro wrappers (w_p0_addr, ratio 11,442 against 7,570), and the worst slew a 3.2 ns one.
-repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 1000
+# With wires split at 1 mm, run r03 still had w_p0_wdata[71] at ratio 9,327 against 6,005 on met4 after two antenna
+# rounds, so a third shorter piece keeps such wires under the ratio.
+repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 600
 # The platform's extraction read run r02's worst setup 0.21 ns better than sign-off's at ss, hence the margin.
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
+# Hold in both modes: the test controls are set free as in the flow SDC, so that shift paths (flop to flop through
+# SCD) are timed for hold as well.
+unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports test_mode]
+set_input_delay {*}[at_mean_arrival core_clk] -max 5.0 [get_ports {scan_enable test_mode}]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_enable test_mode}]
 repair_timing -hold -hold_margin 0.05
 
-# Legalize the new and resized cells only
+# Legalize the new and resized cells and the antenna diodes only
 # Unchanged placed cells are locked for the legalizer and set free again after it; the tree's cells are fixed already.
+# The antenna rounds place their diodes without the rule's padding (840 padded sites held cells in run r03, most of
+# them diodes), so the diodes stay free and the legalizer moves those that sit in a padded site.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
         continue
     }
     if {[lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
@@ -130,19 +149,9 @@ global_route -end_incremental -allow_congestion
 
 # Detailed route of the changed nets
 # The detailed router keeps the routed wires and routes the nets without them; its layer range is the signal range.
-# Each route writes its violations anew, so that the report always belongs to the last route.
 set_routing_layers -signal met1-met5 -clock met4-met5
-proc route_changed {} {
-    file delete -force $::build/reports/5_3_eco_drc.rpt
-    detailed_route -output_drc $::build/reports/5_3_eco_drc.rpt -verbose 1
-}
-route_changed
+file delete -force $build/reports/5_3_eco_drc_repair.rpt
+detailed_route -output_drc $build/reports/5_3_eco_drc_repair.rpt -verbose 1
 
+# Save; flow/eco_antennas.tcl runs the last antenna round, extracts and reports, in a process of its own
 write_db $build/5_3_eco_route.odb
-
-# Antenna rounds and the last reroutes run in a process of their own
-# The trial on r02's database stopped at the first antenna round's route: after the incremental global route with overflow
-# left, the detailed router refuses the guides (DRT-0352). A new process reads the routed database and its guides, as the
-# detailed-route stage's antenna rounds do.
-set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
-exec openroad -no_splash -no_init -exit -threads $threads flow/eco_antennas.tcl >@ stdout 2>@ stderr

@@ -1,7 +1,14 @@
-# Repair stage, second process: antenna rounds, reroutes of the nets with violations, the final reports
-# flow/eco.tcl starts it on the database that it routed.
+# Repair stage: antenna round on a routed database, then extraction and reports
+# The Makefile runs it twice, each time in a process of its own: before the repair (on the detailed route) and after it
+# (on the repair's route). ECO_INPUT and ECO_OUTPUT name the databases in the build folder, ECO_TAG the reports. A new
+# process reads the routed database and its guides, as the detailed-route stage's antenna round does: in run r03's trial
+# on r02, a round after an incremental global route with overflow left, in the same process, stopped with DRT-0352.
 
-set stage_input 5_3_eco_route.odb
+set stage_input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set tag $::env(ECO_TAG)
+# The repair times the functional mode, as sign-off does; see flow/eco.tcl.
+set stage_sdc flow/sdc/bootstrap_detector_func.sdc
 source flow/load.tcl
 set ::rule_padding_only 1
 source flow/padding.tcl
@@ -9,12 +16,13 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $stage_sdc
 set_propagated_clock [all_clocks]
+file mkdir $build/reports
 
 # Each route writes its violations anew, so that the report always belongs to the last route.
 set_routing_layers -signal met1-met5 -clock met4-met5
 proc route_changed {} {
-    file delete -force $::build/reports/5_3_eco_drc.rpt
-    detailed_route -output_drc $::build/reports/5_3_eco_drc.rpt -verbose 1
+    file delete -force $::build/reports/5_3_eco_drc_$::tag.rpt
+    detailed_route -output_drc $::build/reports/5_3_eco_drc_$::tag.rpt -verbose 1
 }
 
 proc report_stage {tag} {
@@ -30,70 +38,23 @@ proc report_stage {tag} {
 }
 
 # Antenna round
-# One round here, after the detailed-route stage's one: each takes about 20 minutes, most of it in repair passes that
-# stay at the same dozen violations (the trial on r02: 67 nets with violations fell to 17 in one round).
-set round 0
-while {[check_antennas] && $round < 1} {
+# One round: run r03's round in this stage took 194 nets with violations to 45 in about 20 minutes. No nets are
+# rerouted from their guides afterwards: in r03 that took the route's last violations from 1 to 3, and in the trial on
+# r02 from 23 to 32.
+if {[check_antennas]} {
     repair_antennas -ratio_margin 10
     route_changed
-    incr round
+} else {
+    puts "eco: no antenna violations, no round"
 }
-check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
+check_antennas -report_file $build/reports/5_3_eco_antennas_$tag.rpt
 
-# Reroute the nets of the violations left
-# The trial of this stage on r02's database ended its detailed route at 7 violations, signal wires shorted to the met5
-# straps or to P1's met4 pins at the macros' edges, where the router's repair passes stopped improving. The nets named in
-# the report lose their wires and are routed again from their guides, once.
-proc violation_nets {report} {
-    set nets [dict create]
-    set count 0
-    if {![file exists $report]} {
-        return [list 0 {}]
-    }
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-        if {[string match "violation type:*" $line]} {
-            incr count
-        }
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-            if {$name ni {VPWR VGND}} {
-                dict set nets $name 1
-            }
-        }
-    }
-    close $file
-    return [list $count [dict keys $nets]]
-}
-for {set attempt 0} {$attempt < 1} {incr attempt} {
-    lassign [violation_nets $build/reports/5_3_eco_drc.rpt] count names
-    puts "eco: $count routing violations on [llength $names] signal nets"
-    if {$count == 0 || [llength $names] == 0} {
-        break
-    }
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            puts "eco: net $name of the report not found"
-            continue
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    route_changed
-}
-lassign [violation_nets $build/reports/5_3_eco_drc.rpt] count names
-puts "eco: $count routing violations left"
-check_antennas
-
-# Save, then report on new parasitics
-write_db $build/5_3_eco.odb
-write_def $build/5_3_eco.def
+# Save, then extract and report on the new parasitics
+# The extractor drops the router's patches from the database in memory, so it runs after the database is written.
+write_db $build/$output
+write_def $build/[file rootname $output].def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco_after.spef
-read_spef $build/5_3_eco_after.spef
-report_stage after
+write_spef $build/[file rootname $output].spef
+read_spef $build/[file rootname $output].spef
+report_stage $tag

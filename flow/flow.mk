@@ -35,7 +35,7 @@ $(SRAM_VIEWS) &: flow/platform/make_views.tcl
 # Synthesis
 synth: $(FLOW_BUILD)/1_synth.v
 
-$(FLOW_BUILD)/1_synth.v: $(SRAM_VIEWS) flow/config.mk $(FLOW_SDC) $(wildcard rtl/*.sv)
+$(FLOW_BUILD)/1_synth.v: $(SRAM_VIEWS) flow/config.mk flow/synth_arrays.tcl $(FLOW_SDC) $(wildcard rtl/*.sv)
 	mkdir -p $(LOG)
 	$(ORFS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
@@ -95,9 +95,13 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_rout
 # Repair on extracted parasitics
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_antennas.tcl flow/extract.tcl flow/padding.tcl $(STAGE_DEPS)
-	EXTRACT_INPUT=5_2_route.odb EXTRACT_OUTPUT=5_3_eco_before.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG)/5_3_extract.log
+# An antenna round and its extraction, the repair and its route, and a last antenna round, each in a process of its own.
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_antennas.tcl flow/padding.tcl $(STAGE_DEPS)
+	ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco_antennas.odb ECO_TAG=first \
+	    $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(LOG)/5_3_eco_antennas.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG)/5_3_eco.log
+	ECO_INPUT=5_3_eco_route.odb ECO_OUTPUT=5_3_eco.odb ECO_TAG=last \
+	    $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(LOG)/5_3_eco_last.log
 
 # Fill and final views
 FINAL_VIEWS = $(addprefix $(FLOW_BUILD)/6_final,.odb .def .v _power.v .sdc .spef)
