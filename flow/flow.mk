@@ -2,7 +2,7 @@
 
 FLOW_BUILD ?= build/flow
 PLATFORM_BUILD = build/platform
-ORFS_WORK = $(CURDIR)/$(FLOW_BUILD)/orfs
+ORFS_WORK = $(abspath $(FLOW_BUILD))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/sky130hd/bootstrap_detector/base
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK)
 FLOW_THREADS ?= 8
