@@ -22,7 +22,11 @@ file mkdir $build/reports
 
 # Read the routed parasitics
 # flow/eco_antennas.tcl wrote them in its own process after its antenna round. The platform's extraction rules have
-# one corner, so both timing corners read the same parasitics.
+# one corner, so both timing corners read the same parasitics. The placement estimate is made first, so that the
+# repair estimates each net that it changes: with the extracted parasitics alone it took every new net for a bare pin
+# (EST-0027), and the trial of this stage on r03 put clkbuf_1 cells on long wires (1.9 ns slew) and ended at -1.349 ns.
+# With the estimate under the extraction, repair_design left 83 slew misses of 1,127 and inserted no clkbuf_1.
+estimate_parasitics -placement
 read_spef $build/5_3_eco_antennas.spef
 
 proc report_stage {tag} {
@@ -60,11 +64,12 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met4-met5
 global_route -start_incremental -allow_congestion
-# Wires longer than 600 um are split too. The worst antenna nets of run r02 were the search engine's address wires of
+# Wires longer than 1 mm are split too: the worst antenna nets of run r02 were the search engine's address wires of
 # several millimetres into the macro wrappers (w_p0_addr, ratio 11,442 against 7,570), and the worst slew a 3.2 ns one.
-# With wires split at 1 mm, run r03 still had w_p0_wdata[71] at ratio 9,327 against 6,005 on met4 after two antenna
-# rounds, so a third shorter piece keeps such wires under the ratio.
-repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 600
+# A trial at 600 um on r03 left setup at -0.776 ns after repair_design against -0.292 before it, with the warning
+# that 600 um is shorter than the buffers' best spacing of about 3 mm (RSZ-0065); the part of that due to the shorter
+# wires alone was not measured. The last antenna round of the trial brought the antenna nets to 18.
+repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 1000
 # The platform's extraction read run r02's worst setup 0.21 ns better than sign-off's at ss, hence the margin.
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 # Hold in both modes: the test controls are set free as in the flow SDC, so that shift paths (flop to flop through
