@@ -194,3 +194,15 @@ Run r03, built by ``make signoff`` in a fresh clone, changes:
 * R6 and R17: the reserved met4 tracks pass on r03 (0 shapes, 789 exempt),
   with the blockage from die edge to die edge.
 
+Run r04, one uninterrupted ``make signoff`` from a clean checkout, changes:
+
+* R11: slew misses rise to 2,651 pins at ss and capacitance misses to 135,
+  from a repair stage that had no estimate for the nets it changed
+  (record e01); trial e02 with the corrected stage: 600 and 4. The SRAM
+  address and mask pins stay listed. Open.
+* R13: 2,163 overflows, 889 of them inside macro footprints; soft
+  blockages beside the macros made it worse (trial g13). Open.
+* R14: insertion 4.553 ns against 3.5 and skew 0.766 ns against 0.6 at
+  ss, with clock-pin slew misses down from 4,258 pins to 715 (record c05).
+  Open.
+* R6 and R17: the reserved met4 tracks pass (0 shapes, 778 exempt).

@@ -391,3 +391,53 @@ something.
      - 2 in sign-off's routing check; KLayout DRC 2 (m5.2, npc.2); LVS no fault
      - 7,150,781 with fill and decap
      - :doc:`r03_clean_checkout`
+   * - c05 wide clusters and leaves split (five trees on r03's placement)
+     - working tree of c0ca469
+     - clock tree, repaired
+     - +0.034 (tree E, placement parasitics)
+     -
+     - +0.100
+     -
+     -
+     -
+     - :doc:`c05_split_wide_leaves`
+   * - e01 repair stage between two antenna rounds (on r03's route)
+     - c0ca469
+     - repair stage
+     - -1.349 (platform extraction, ``func``)
+     - -48.9
+     - +0.039
+     -
+     - 2 route violations; 18 antenna nets
+     -
+     - :doc:`e01_repair_stage_order`
+   * - g13 soft blockages in the strips beside the macros
+     - patch on c0ca469
+     - global route
+     - -0.778 (global-route parasitics)
+     - -93.8
+     - +0.061
+     - 2,892 (met1 1,629, met3 661)
+     -
+     -
+     - :doc:`g13_edge_strip_blockages`
+   * - r04 one uninterrupted clean-checkout ``make signoff``
+     - 02f197d
+     - GDS, ``signoff run`` in both modes, own scripts, views
+     - -3.367 (sign-off, ss, ``func``)
+     - -53.4
+     - -0.050 (ff)
+     - 2,163 at global route
+     - 0 in sign-off's routing check; KLayout DRC 1 (npc.2); LVS no fault
+     - 1,188,880 (cell area, sign-off)
+     - :doc:`r04_clean_run`
+   * - e02 corrected repair stage on r04's route
+     - a7018a6
+     - final database (no GDS); sign-off parasitics, slack, clocks, electrical, antenna
+     - -0.233 (sign-off, ss, ``func``)
+     - -2.7
+     - +0.022
+     - (r04's)
+     - 0 after the last route; 25 antenna nets
+     -
+     - :doc:`e02_repair_with_estimates`
