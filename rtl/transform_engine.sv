@@ -51,6 +51,8 @@ module transform_engine (
 
   state_t state;
   logic   inverse;
+  logic   rotation_inverse_p;
+  logic   rotation_inverse_q;
   logic [3:0]  stage;
   logic [10:0] half_bit;
   logic [10:0] low_mask;
@@ -156,6 +158,7 @@ module transform_engine (
   assign busy            = (state != IDLE);
 
   // Sequence the stages
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
@@ -305,9 +308,27 @@ module transform_engine (
     end
   end
 
+  // Copy inverse for each rotation ROM's index select, because inverse itself fans out over the whole engine.
+  // Keep these and the sequencer's registers, or synthesis merges the three registers into one.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotation_inverse_p <= 1'b0;
+      rotation_inverse_q <= 1'b0;
+    end else if (state == IDLE) begin
+      if (fwd_start) begin
+        rotation_inverse_p <= 1'b0;
+        rotation_inverse_q <= 1'b0;
+      end else if (inv_start) begin
+        rotation_inverse_p <= 1'b1;
+        rotation_inverse_q <= 1'b1;
+      end
+    end
+  end
+
   // Choose the rotation of each operand
-  assign rotation_index_p = inverse ? ref_index_p : cfo_phase_p[26:16];
-  assign rotation_index_q = inverse ? ref_index_q : cfo_phase_q[26:16];
+  assign rotation_index_p = rotation_inverse_p ? ref_index_p : cfo_phase_p[26:16];
+  assign rotation_index_q = rotation_inverse_q ? ref_index_q : cfo_phase_q[26:16];
 
   always_ff @(posedge clk) begin
     negate_p <= inverse & rotate_stage & ref_negate_p;
