@@ -46,7 +46,7 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # Their scan twin, sedfxtp, costs 0.39 ns on every path at ss against 0.18 ns for sdfxtp.
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
-# Map small arrays word by word, so that each register keeps its element's name
+# Map small arrays word by word and keep equal registers apart, so that each register keeps its own flip-flop and name
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_arrays.tcl
 
 # Run
