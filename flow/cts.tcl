@@ -285,10 +285,14 @@ proc split_span {sinks limit span} {
 # pins over 250 ps fell from 3,073 to 143, and the balancing target stayed at 3.785 ns against 3.778. Splitting leaves
 # alone raised the target to 4.067 ns, since each clone then drives more; trial c04's smaller clusters everywhere put
 # two and a half times the load on the taps and drove the balancing chains away.
+# Trial e02's routed leaves on r04 still broke the tt limit at 660 pins, so leaves are now halved above 24
+# registers or 200 um. Each gated leaf gets a clone of its own beside it, since a clone that drives several leaves is
+# the slow part of its branch; trial c06 on r05's placement put the latest group before balancing at 3.902 ns against
+# 3.891 ns with the old sizes.
 set cluster_size 32
 set cluster_span 400
-set leaf_size 32
-set leaf_span 300
+set leaf_size 24
+set leaf_span 200
 set leaf_min 8
 set balance_points {}
 proc hang_leaf {name driver_net sinks} {
@@ -346,7 +350,7 @@ foreach tap $taps {
             continue
         }
         set cluster 0
-        foreach cluster_sinks [split_span $group($tap_name,$unit) $cluster_size $cluster_span] {
+        foreach cluster_sinks [split_span $group($tap_name,$unit) $leaf_size $leaf_span] {
             lassign [centre $cluster_sinks] x y
             set name ${tap_name}_${unit}_gate_$cluster
             set clone [odb::dbInst_create $block $gate_master $name]
@@ -470,7 +474,18 @@ report_clock_skew
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 0.1 -repair_tns 100
+
+# Repair setup in the functional mode, hold with the test controls free
+# With the flow SDC alone, run r05's repair began at -2.820 ns on the clock gates' SCE pins, which test_mode drives and
+# both sign-off modes hold constant, and ended at -0.685 ns on scan-enable paths. The repair stage does the same.
+read_sdc flow/sdc/bootstrap_detector_func.sdc
+set_propagated_clock [all_clocks]
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports test_mode]
+set_input_delay {*}[at_mean_arrival core_clk] -max 5.0 [get_ports {scan_enable test_mode}]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_enable test_mode}]
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
 report_clock_skew
