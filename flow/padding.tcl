@@ -20,8 +20,10 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-# The tie cell beside some cells breaks npc.2, so it gets the same padding.
-lappend padded_masters sky130_fd_sc_hd__conb_1
+# Keep conb_1 and and2_0 apart from their neighbours
+# Abutted to o21ai_0, and3_1, buf_1 and a few others, their NPC shapes leave a notch under 0.27 um (npc.2). Run r04's
+# one npc.2 fault was o21ai_0 against and2_0, and every such pair among the masters placed in run r05 has one of the two.
+lappend padded_masters sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 
 set_placement_padding -masters $padded_masters -left 1 -right 1
 puts "padding: one site each side of [llength $padded_masters] masters"
