@@ -73,6 +73,20 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met4-met5
 
+# Take met5 over the macros away from the router
+# The router's first, two-dimensional stage pools the capacity of all layers for every net, so met5 over an SRAM let
+# signal nets cross it, and layer assignment then put them on the macro's met1 (880 overflows in run r05). The trunks
+# do not cross the macro rows, and the power straps there are drawn already.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -layer met5 -adjustment 1.0
+}
+
 # Route
 file mkdir $build/reports
 pin_access
