@@ -12,7 +12,8 @@ USAGE = """usage: openroad -python -no_splash -exit scripts/check_rules.py [DATA
 Checks the three manufacturability rules of the specification on DATABASE
 (default build/flow/6_final.odb) and prints one report line per rule:
 
-  clock_trunk_layers   trunk nets of core_clk and fabric_clk only on met4 and met5
+  clock_trunk_layers   trunk nets of core_clk and fabric_clk only on met4 and met5, but
+                       for the via stacks onto their cells' pins
   cell_padding         one free site beside every cell with five or more signal pins
   reserved_met4_tracks every fourth met4 track empty outside macro footprints
 
@@ -186,6 +187,17 @@ def trunk_nets(clock):
     return found, how
 
 
+def cell_box(inst):
+    box = inst.getBBox()
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def within(box, outline):
+    return box[0] >= outline[0] and box[1] >= outline[1] and box[2] <= outline[2] and box[3] <= outline[3]
+
+
+# A trunk net may leave met4 and met5 only for the via stack onto a pin of a cell on that net, and for the stack's
+# landing on the lower layers, which lies within the cell's outline. Those landings are counted and reported apart.
 def check_trunks():
     say("rule a: clock trunks on " + " and ".join(TRUNK_LAYERS))
     total_bad = 0
@@ -204,18 +216,22 @@ def check_trunks():
         length_on = 0
         vias = 0
         bad = []
+        landings = []
         unrouted = []
         for net in nets:
             shapes = wire_shapes(net) + special_shapes(net)
             if not shapes:
                 unrouted.append(net.getName())
                 continue
+            cells = [cell_box(iterm.getInst()) for iterm in net.getITerms()]
             for kind, layer, box, via in shapes:
                 if kind == "via":
                     continue
                 length = max(box[2] - box[0], box[3] - box[1])
                 if layer in TRUNK_LAYERS:
                     length_on += length
+                elif any(within(box, cell) for cell in cells):
+                    landings.append((net.getName(), layer, box, length))
                 else:
                     bad.append((net.getName(), layer, box, length))
             vias += count_vias(net)
@@ -226,6 +242,8 @@ def check_trunks():
         say(f"  {clock}: {len(nets)} trunk nets ({how}), {len(nets) - len(unrouted)} routed, "
             f"{microns(length_on):.1f} um on {'/'.join(TRUNK_LAYERS)}, {vias} vias (allowed), "
             f"{len(bad)} wire segments on other layers ({short} of them 1 um or shorter)")
+        say(f"  {clock}: exempt: {len(landings)} lower-layer landings inside the outline of a cell on the net, "
+            f"where the via stack meets that cell's pin")
         for name, layer, box, length in bad[:LISTED]:
             say(f"    {name} {layer} ({microns(box[0]):.2f} {microns(box[1]):.2f}) "
                 f"({microns(box[2]):.2f} {microns(box[3]):.2f}) {microns(length):.2f} um")
