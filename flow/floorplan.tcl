@@ -18,13 +18,13 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size a 3:2 core at 45% utilization
+# Use the outline fixed at RTL freeze
+# The core was sized once as a 3:2 rectangle at 45% utilization of the frozen netlist (run r05's synthesis of commit
+# aadfa02, 768,004 um2 of cells). Later netlists keep that outline, so that the die area stays within its limit; run
+# r06's netlist, with its kept registers, would otherwise have grown the die to 3405.84 x 2276.64 um.
 # Rows are 2.72 um high and sites 0.46 um wide, so the core snaps to both.
-set utilization 0.45
-set aspect 1.5
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / 2.72) * 2.72}]
-set core_width [expr {round($core_area / $core_height / 0.46) * 0.46}]
+set core_width 3380.08
+set core_height 2252.16
 
 # Leave margins for pins and the power grid's edge
 set margin_x 10.12
