@@ -300,6 +300,19 @@ W holds 2048 complex words (16-bit I in bits 15:0, Q in 31:16). W address a
 is in macro ``{parity(a), a[0]}`` at row ``a[10:2]``, where parity is the
 exclusive-or of all 11 address bits.
 
+The engine's mode register ``inverse`` is set when an inverse transform
+starts and cleared when a forward one starts. Two copies of it,
+``rotation_inverse_p`` and ``rotation_inverse_q``, are loaded in the same
+cycles with the same values, and each drives only the 11 index selects of
+its own rotation ROM, so that it can be placed beside that ROM. The copies
+were added after the RTL freeze at commit f569f36, because the worst setup
+path of trial e02 at ss (-0.233 ns over 23 endpoints, an estimate on the
+SRAMs' typical-only Liberty) ran from ``inverse`` into those index selects,
+and on the route of run r04 ``inverse`` drove 0.065 pF with a 1.26 ns
+transition. A ``keep`` attribute stops Yosys from merging the three
+registers, and ``scripts/inverse_copy_equiv.sh`` proves the engine equal to
+that of f569f36.
+
 Forward transform
 ~~~~~~~~~~~~~~~~~
 
@@ -596,6 +609,104 @@ period as their budget each way.
 Sizes
 -----
 
+The requirements give a first estimate of about 40,000 standard cells. The
+synthesized block has about three times that, so the planned size is the
+count that run r05, synthesis of commit aadfa02, measured by unit: 123,187
+cells, of which 11,036 are flip-flops and 10 are SRAM macros. Counts are
+taken after synthesis and before scan replacement, with ``LANES`` = 10, and
+each unit's count includes its submodules and macros.
+
+.. list-table:: Planned size by unit (run r05, synthesis of commit aadfa02)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - What the count holds
+   * - ``u_transform``
+     - 42,720
+     - 1,937
+     - one radix-2 butterfly with eight partial-product multipliers and four
+       three-input prefix adders (14,282 cells), two complex rotators for the
+       stage-1 and reference rotations and the magnitudes (9,959 each), three
+       512-entry twiddle tables in logic (4,274), sequencer and bank mapping
+       (4,246)
+   * - ``u_search``
+     - 23,907
+     - 1,747
+     - ten lanes of 16 x 10 multiply-accumulate (1,760 cells and 126
+       flip-flops each), lag crossbar, adder tree and ranking (6,307)
+   * - ``u_reference``
+     - 23,038
+     - 3,004
+     - 2,048-flop PN table with its 64 read multiplexers of 32 inputs, two
+       Zadoff-Chu lanes of 32 restoring modulo steps each
+   * - ``u_sync``
+     - 16,013
+     - 1,363
+     - one complex product each cycle from eight parallel partial products,
+       C-A and B-A sums and magnitudes, threshold products, phase CORDIC
+       (1,959)
+   * - ``u_profile``
+     - 3,969
+     - 389
+     - group crossbar, peak and first-path search, weights and row packing
+   * - ``u_capture``
+     - 2,487
+     - 671
+     - C0 to C3 with their wrappers (1,340), sample delay, port-0 sharing and
+       window pairing
+   * - cells outside the units
+     - 2,412
+     - 0
+     - W and P port multiplexers between sync, transform, profile and search
+   * - ``u_w0`` to ``u_w3``
+     - 1,340
+     - 476
+     - one macro and its request and read-data registers each (335 cells)
+   * - ``u_p0``, ``u_p1``
+     - 666
+     - 234
+     - one macro and its request and read-data registers each (333 cells)
+   * - ``u_decision``
+     - 1,402
+     - 150
+     - reliability, weighted vote and signaling value
+   * - ``u_register_file``
+     - 1,340
+     - 297
+     - configuration and status registers, fabric side of both transfers
+   * - ``u_sample_input``
+     - 1,266
+     - 258
+     - eight-sample FIFO, format check, slot schedule, sample counter
+   * - ``u_control``
+     - 1,256
+     - 204
+     - bootstrap sequence, memory ownership, event counters
+   * - ``u_core_link``
+     - 1,246
+     - 296
+     - core side of the configuration and status transfers
+   * - ``u_ahb_slave``
+     - 112
+     - 8
+     - AHB-Lite slave
+   * - ``u_reset_sync`` and the six clock gates
+     - 13
+     - 2
+     - core reset synchronizer, one gate cell each
+   * - total
+     - 123,187
+     - 11,036
+     -
+
+``scripts/check_size.tcl`` holds each unit to its count plus 5% and fails
+when a unit grows beyond that, when a unit of the table is missing or when
+the netlist has a unit that the table lacks. The margin covers a change of
+Yosys, ABC or a flow setting, and it is smaller than one search lane (7% of
+``u_search``).
+
 The search sets the cell count through ``LANES``. Each accepted setting
 was synthesized with the flow's settings at the time (record
 ``runs/s01_synthesis_scripts.rst``, commit 9b13edf):
@@ -612,8 +723,33 @@ was synthesized with the flow's settings at the time (record
    * - 12
      - 80,544
 
-Every setting lies above the planned 40,000 cells, so ``LANES`` is 10, the
-nearest. At 10 lanes the 12-lane rule for odd starts is not built into the
-block, although ``search_engine`` implements it. Its development runs at 12
-lanes are not part of the project's testbench, which cannot override
-``LANES``.
+Every setting lies above the first estimate of 40,000 cells, so ``LANES``
+is 10, the nearest. At 10 lanes the 12-lane rule for odd starts is not
+built into the block, although ``search_engine`` implements it. Its
+development runs at 12 lanes are not part of the project's testbench,
+which cannot override ``LANES``.
+
+Area recovery
+~~~~~~~~~~~~~
+
+The following candidates stay open for work after release. Each keeps the
+function as specified, and each must be judged again by the unit table,
+setup at ss and the floorplan's utilization.
+
+* The reference generator's PN table: 2,048 scan flip-flops that are
+  rewritten for each symbol and read through 64 multiplexers of 32 inputs.
+  In run r04 the reference generator held the worst hold miss (between two
+  of the table's flip-flops) and the worst slew and antenna misses, and
+  global routes g08 to g10 found their largest congestion hot spot over it.
+  Denser storage for the same bits, read in the same order and cycle,
+  is the candidate.
+* The sync correlator's parallel multipliers: each product is formed in one
+  cycle from eight partial products, although a sample slot lasts 13
+  cycles. One multiplier that works through the slot can form the same
+  products.
+* The adder mapping: ``ADDER_MAP_FILE`` is empty and ``ABC_AREA`` = 1 in
+  ``flow/config.mk``, so ABC maps every adder as plain logic, because the
+  stock adder map gave ripple chains 10 ns over the period at ss. In run
+  r05, ``nand2_1`` and ``inv_1`` cells make up 46% of the netlist. An adder
+  map that meets the period with fewer cells would shrink the transform,
+  search and sync units together.

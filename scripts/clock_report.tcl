@@ -20,8 +20,10 @@ set clocks [setting CLOCKS {core_clk fabric_clk}]
 puts "clock_report: ODB=$odb_file SPEF=$spef_file SDC=$sdc_file CLOCKS=$clocks"
 
 # Limits of the specification
+# Both hold for the register clock pins and the SRAMs' clk0 and clk1 together.
 set insertion_limit 3.5
 set skew_limit 0.6
+set planned_macros 10
 
 # Read the design at ss
 puts "clock_report: reading $odb_file"
@@ -56,66 +58,232 @@ if {[file readable $spef_file]} {
     set estimate " (estimate, placement parasitics)"
 }
 
+# Tell which clocks reach a pin
+proc pin_clocks {pin} {
+    return [lmap clock [get_property $pin clocks] {get_name $clock}]
+}
+
+# Read a pin's arrival of one transition, or "" where none arrives
+proc arrival {pin transition} {
+    set value [get_property $pin arrival_max_$transition]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        return ""
+    }
+    return $value
+}
+
+# Measure a routed net's wire by layer
+# Gives "unrouted" for a net without a wire, else the length and each layer's part in um. One decoder serves every
+# net, because deleting decoders crashed OpenROAD on the third net of a routed database.
+set wire_decoder [odb::dbWireDecoder]
+proc wire_summary {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return "unrouted"
+    }
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set lengths [dict create]
+    set decoder $::wire_decoder
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [[$decoder getLayer] getName]
+            set last ""
+        } elseif {$opcode == $::odb::dbWireDecoder_JUNCTION} {
+            set layer [[$decoder getLayer] getName]
+            set last [$wire getCoord [$decoder getJunctionValue]]
+        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne ""} {
+                set step [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+                dict incr lengths $layer $step
+            }
+            set last $point
+        } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+            set layer [[$decoder getLayer] getName]
+        }
+    }
+    set total [expr {[tcl::mathop::+ 0 {*}[dict values $lengths]] / double($dbu)}]
+    set parts [lmap name [lsort [dict keys $lengths]] {format "%s %.0f" $name [expr {[dict get $lengths $name] / double($dbu)}]}]
+    return [format "%.0f um (%s)" $total [join $parts ", "]]
+}
+
+# Trace the clock path of a sink back to the clock's port
+# Each level gives the pin, the cell's master, the transition and the arrival; inverters flip the transition.
+proc clock_path {sink_pin clock_name} {
+    set levels {}
+    set transition rise
+    set iterm [sta::sta_to_db_pin $sink_pin]
+    while {1} {
+        set inst [$iterm getInst]
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        lappend levels [list $pin_name [[$inst getMaster] getName] $transition [$iterm getNet]]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return $levels
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] {
+                lappend levels [list [$bterm getName] port $transition ""]
+            }
+            return $levels
+        }
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        lappend levels [list "[$inst getName]/[[$driver getMTerm] getName]" $master_name $transition ""]
+        if {[get_property [get_lib_cells */$master_name] is_inverter]} {
+            set transition [expr {$transition eq "rise" ? "fall" : "rise"}]
+        }
+        set iterm ""
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal]} {
+                set pin [get_pins "[$inst getName]/[[$candidate getMTerm] getName]"]
+                if {$clock_name in [pin_clocks $pin]} {
+                    set iterm $candidate
+                    break
+                }
+            }
+        }
+        if {$iterm eq ""} {
+            return $levels
+        }
+    }
+}
+
+# Print a clock path from the port to the sink
+# The clock's edge is at time 0 at its port, which has no arrival property.
+proc report_path {title sink_pin clock_name} {
+    puts "  $title [get_full_name $sink_pin], level by level:"
+    puts "    arrival   stage  pin and transition, master, wire of the net into the pin"
+    set previous ""
+    foreach level [lreverse [clock_path $sink_pin $clock_name]] {
+        lassign $level pin_name master transition net
+        if {$master eq "port"} {
+            set time 0.0
+        } else {
+            set pin [get_pins $pin_name]
+            set pin_name [get_full_name $pin]
+            set time [arrival $pin $transition]
+            if {$time eq ""} {
+                stop "no clock arrival at $pin_name on the path to [get_full_name $sink_pin]"
+            }
+        }
+        set stage [expr {$previous eq "" ? 0.0 : $time - $previous}]
+        set previous $time
+        set line [format "    %7.3f %7.3f  %s %s, %s" $time $stage $pin_name $transition $master]
+        if {$net ne ""} {
+            append line ", [$net getName] [wire_summary $net]"
+        }
+        puts $line
+    }
+}
+
+# Find every sink
+# Register clock pins come from the Liberty cells, not from the clocks' fanout, so that a pin that no clock reaches is
+# still found. The SRAMs' clk0 and clk1 are found by instance.
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sky130_sram_* [[$inst getMaster] getName]]} {
+        foreach term {clk0 clk1} {
+            set pin [get_pins -quiet "[$inst getName]/$term"]
+            if {$pin eq ""} {
+                stop "no pin $term on [$inst getName]"
+            }
+            lappend macro_pins $pin
+        }
+    }
+}
+if {[llength $macro_pins] != 2 * $planned_macros} {
+    stop "[expr {[llength $macro_pins] / 2}] SRAM macros found, where the block has $planned_macros"
+}
+set register_pins {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {![string match sky130_sram_* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+        lappend register_pins $pin
+    }
+}
+puts "clock_report: [llength $register_pins] register clock pins, [llength $macro_pins] macro clock pins"
+
+# Check that the clock reaches every sink
+set sinks [dict create]
+set missed {}
+foreach kind {register macro} pins [list $register_pins $macro_pins] {
+    foreach pin $pins {
+        set names [pin_clocks $pin]
+        set time [arrival $pin rise]
+        if {[llength $names] == 0 || $time eq ""} {
+            lappend missed [get_full_name $pin]
+            continue
+        }
+        foreach name $names {
+            dict lappend sinks $name [list $pin $kind $time]
+        }
+    }
+}
+if {[llength $missed] > 0} {
+    foreach name [lrange $missed 0 19] {
+        puts "  no clock arrives at $name"
+    }
+    stop "[llength $missed] clock pins without a clock arrival"
+}
+
 # Measure each clock
 # Both clocks are created without -waveform, so their rising edge is at time 0 and a rising arrival is the latency.
 set failed 0
 foreach clock_name $clocks {
-    set clock [get_clocks -quiet $clock_name]
-    if {$clock eq ""} {
+    if {[get_clocks -quiet $clock_name] eq ""} {
         stop "no clock $clock_name in $sdc_file"
     }
-    set registers {}
-    set macros {}
-    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-        lappend registers $pin
-    }
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            foreach pin [get_pins -quiet [$inst getName]/clk*] {
-                if {[lsearch -exact [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}] $clock_name] >= 0} {
-                    lappend macros $pin
-                }
-            }
-        }
-    }
-    if {[llength $registers] == 0} {
+    if {![dict exists $sinks $clock_name]} {
         stop "no register is clocked by $clock_name"
     }
 
     set latest -1e9
     set earliest 1e9
-    set latest_pin ""
-    set earliest_pin ""
-    foreach pin $registers {
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-            stop "no clock arrival at [get_full_name $pin]"
+    set counts [dict create register 0 macro 0]
+    set ranges [dict create]
+    foreach sink [dict get $sinks $clock_name] {
+        lassign $sink pin kind time
+        dict incr counts $kind
+        if {$time > $latest} {
+            set latest $time
+            set latest_pin $pin
         }
-        if {$arrival > $latest} {
-            set latest $arrival
-            set latest_pin [get_full_name $pin]
+        if {$time < $earliest} {
+            set earliest $time
+            set earliest_pin $pin
         }
-        if {$arrival < $earliest} {
-            set earliest $arrival
-            set earliest_pin [get_full_name $pin]
+        dict lappend ranges $kind $time
+    }
+    foreach kind {register macro} {
+        if {[dict get $counts $kind] > 0} {
+            set sorted [lsort -real [dict get $ranges $kind]]
+            puts [format "  %s: %d %s clock pins, insertion %.3f to %.3f ns" \
+                $clock_name [dict get $counts $kind] $kind [lindex $sorted 0] [lindex $sorted end]]
+        }
+    }
+    foreach sink [dict get $sinks $clock_name] {
+        lassign $sink pin kind time
+        if {$kind eq "macro"} {
+            puts [format "    %-40s %.3f ns" [get_full_name $pin] $time]
         }
     }
     set skew [expr {$latest - $earliest}]
-    puts [format "  %s: %d register clock pins, insertion %.3f to %.3f ns (latest %s, earliest %s)" \
-        $clock_name [llength $registers] $earliest $latest $latest_pin $earliest_pin]
-
-    set macro_arrivals {}
-    foreach pin $macros {
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-            lappend macro_arrivals $arrival
-        }
-    }
-    if {[llength $macro_arrivals] > 0} {
-        set sorted [lsort -real $macro_arrivals]
-        puts [format "  %s: %d macro clock pins, insertion %.3f to %.3f ns" \
-            $clock_name [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
-    }
+    puts [format "  %s: all %d sinks, insertion %.3f to %.3f ns (latest %s, earliest %s)" \
+        $clock_name [llength [dict get $sinks $clock_name]] $earliest $latest \
+        [get_full_name $latest_pin] [get_full_name $earliest_pin]]
 
     # Judge the first clock
     if {$clock_name eq [lindex $clocks 0]} {
@@ -124,6 +292,8 @@ foreach clock_name $clocks {
         if {$insertion_verdict eq "FAIL" || $skew_verdict eq "FAIL"} {
             set failed 1
         }
+        report_path "latest sink" $latest_pin $clock_name
+        report_path "earliest sink" $earliest_pin $clock_name
         puts [format "FIGURE %s_insertion_ns %.3f against %.1f at ss%s: %s" \
             $clock_name $latest $insertion_limit $estimate $insertion_verdict]
         puts [format "FIGURE %s_skew_ns %.3f against %.1f at ss%s: %s" \
