@@ -540,14 +540,24 @@ three cycles after the cycle in which a request reaches the wrapper. No
 port reads an address that the other port of the same macro writes in the
 same cycle. In scan shift all chip selects are off.
 
+The kit's SRAM LEFs give no antenna values, so a router's antenna check
+would see no gate behind their input pins and pass any wire into them. The
+flow's run-time copies of the LEFs (``flow/platform/make_views.tcl``)
+give every SRAM input an ``ANTENNAGATEAREA`` of 0.06 um2, half the
+smallest gate area of a standard-cell input in the kit's library
+(0.126 um2), so that those nets are checked and repaired like any other. The antenna ratio is the wire area
+over the gate area, so a smaller assumed area only makes the check
+stricter.
+
 Floorplan and clocking
 ----------------------
 
-The outline is a 3:2 rectangle sized from the first synthesized netlist
-for 45% starting utilization (standard cells and macros over the core).
-The flow at commit c9e4294 measured a die of 3394.34 x 2271.20 um and a
-core of 3374.10 x 2249.44 um at 45.0% (``build/flow/logs/2_1_floorplan.log``
-of ``make floorplan``).
+The outline is a 3:2 rectangle fixed at RTL freeze at 45% starting
+utilization (standard cells and macros over the core) of the frozen
+netlist: a die of 3400.32 x 2273.92 um (7,732,048 um2) and a core of
+3380.08 x 2252.16 um, measured by run r05 (commit aadfa02). Later netlists
+keep this outline. The registers kept apart for the rtl check and the two
+``inverse`` copies raise the utilization to 45.1% (run r06's synthesis).
 
 .. list-table::
    :header-rows: 1
@@ -587,13 +597,54 @@ wiring and blocked for routing outside the macros, except for 2 um
 pin-access strips beyond each macro's top and bottom edges. Every cell with
 five or more signal pins has one site of padding on each side.
 
-The core clock trunk runs on met5 and met4 from the south-west pin up the
-west strip to the middle band, east to a root near the centre, and along
-the middle band with met4 branches in the gaps and strips to taps in the
-three bands. Leaf trees below the taps and below the six unit clock gates
-are built by the tree builder on met1 to met4. The floorplan estimate is
-2.78 ns from the pin to the flops at ss, against the 3.5 ns limit and the
-3.2 ns floorplan limit.
+The core clock trunk is built by ``flow/cts.tcl`` from ``clkinv_16``
+cells and runs on met4 and met5. An inverter at the south-west pin drives
+two root inverters near the centre, each root drives the column inverters
+on its half of the middle band, and each column drives the taps in the
+three bands and the macro rows' gaps above and below it. Each tap drives
+a clock buffer for every SRAM pin near it, a ``clkbuf_16`` cluster driver
+for each group of up to 32 ungated registers within 400 um, and a clone of
+the unit's ``sdlclkp_4`` gate for each gated leaf. Leaves are ``clkbuf_16``
+cells with at most 24 registers within 200 um. The early groups then get
+chains of ``clkbuf_2`` cells, so that every group arrives within 0.1 ns of
+the latest. The fabric clock's tree is built by the tree builder.
+
+The floorplan estimate of 2.78 ns from the pin to the flops at ss counted
+only the wire along the path. Each trunk level also drives its side
+branches and the next level's inverter inputs, about 0.5 pF in all, and
+the tree stage's estimate of run r05's tree was 3.85 ns (record
+``runs/c06_clock_breakdown.rst``).
+
+.. list-table:: Core clock at ss before balancing (trial c06, placement estimate)
+   :header-rows: 1
+
+   * - Level
+     - Delay on the latest path (ns)
+     - Load (pF)
+   * - port to pin inverter
+     - 0.159
+     - 0.044
+   * - pin inverter to root, 2,780 um
+     - 0.575
+     - 0.494
+   * - root to column, 1,640 um
+     - 0.674
+     - 0.490
+   * - column to tap, 1,483 um
+     - 0.657
+     - 0.483
+   * - tap to gate clone, 29 loads
+     - 0.755
+     - 0.635
+   * - gate clone to leaf
+     - 0.668
+     - 0.044
+   * - leaf to register
+     - 0.403
+     - 0.092
+   * - total
+     - 3.891
+     -
 
 Scan
 ~~~~
