@@ -132,18 +132,51 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(KLAYOUT_TECH) $(SRAM_GDS)
 	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG)/6_gds.log
 	if grep -E "Invalid via name|not found in LEF" $(LOG)/6_gds.log; then rm $@; exit 1; fi
 
-# Hand-off views from the final database and the sign-off run's parasitics, one session a corner
-VIEW_DIR = build/views
+# Hand-off views from the final database and the sign-off run's parasitics
+# Each Liberty model and each mode's boundary constraints are written in a session of their own. The manifest names
+# the run and the commit; give VIEW_RUN and VIEW_COMMIT when the database was built from another checkout.
+VIEW_DIR ?= build/views
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES = func shift
 VIEW_SPEF_DIR ?= build/signoff/full/parasitics
+VIEW_RUN ?= $(FLOW_BUILD)
+VIEW_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
+VIEW_SOURCES = flow/views.tcl flow/boundary_sdc.tcl flow/abstract.py flow/views_manifest.py $(FLOW_SDC) flow/sdc/bootstrap_detector_shift.sdc
 
-.PHONY: views
-views: $(FLOW_BUILD)/6_final.odb flow/views.tcl
-	mkdir -p $(LOG)
+.PHONY: views views-check
+views: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final_power.v $(VIEW_SOURCES)
+	mkdir -p $(LOG) $(VIEW_DIR)
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEW_SPEF=$(VIEW_SPEF_DIR)/$$corner.spef VIEW_DIR=$(VIEW_DIR) \
+	    VIEW_CORNER=$$corner VIEW_SPEF=$(VIEW_SPEF_DIR)/$$corner.spef VIEW_DIR=$(VIEW_DIR) PLATFORM_BUILD=$(PLATFORM_BUILD) \
 	        $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG)/views_$$corner.log; \
+	    cp $(VIEW_SPEF_DIR)/$$corner.spef $(VIEW_DIR)/bootstrap_detector_$$corner.spef; \
 	done
+	for mode in $(VIEW_MODES); do \
+	    VIEW_MODE=$$mode VIEW_DIR=$(VIEW_DIR) PLATFORM_BUILD=$(PLATFORM_BUILD) \
+	        $(OPENROAD) flow/boundary_sdc.tcl 2>&1 | tee $(LOG)/views_$$mode.log; \
+	done
+	openroad -python -no_splash -exit flow/abstract.py $(FLOW_BUILD)/6_final.odb $(VIEW_DIR)/bootstrap_detector.lef \
+	    2>&1 | tee $(LOG)/views_abstract.log
+	grep -q "^abstract: wrote" $(LOG)/views_abstract.log
+	cp $(FLOW_BUILD)/6_final.gds $(VIEW_DIR)/bootstrap_detector.gds
+	cp $(FLOW_BUILD)/6_final.v $(VIEW_DIR)/bootstrap_detector.v
+	cp $(FLOW_BUILD)/6_final_power.v $(VIEW_DIR)/bootstrap_detector_power.v
+	$${PYTHON_EXE:-python3} flow/views_manifest.py $(VIEW_DIR) --run "$(VIEW_RUN)" --commit "$(VIEW_COMMIT)" \
+	    --database $(FLOW_BUILD)/6_final.odb --parasitics $(VIEW_SPEF_DIR)
+
+# Abstract and timing model checks on the views
+# Every check runs even when an earlier one fails, and the target fails at the end if any did.
+views-check:
+	mkdir -p $(LOG)
+	failed=0; \
+	openroad -python -no_splash -exit scripts/check_abstract.py $(VIEW_DIR)/bootstrap_detector.lef $(FLOW_BUILD)/6_final.odb \
+	    2>&1 | tee $(LOG)/check_abstract.log || failed=1; \
+	for corner in $(VIEW_CORNERS); do \
+	    python3 scripts/check_timing_model.py $$corner $(VIEW_DIR)/bootstrap_detector_$$corner.lib \
+	        $(VIEW_DIR)/bootstrap_detector_$$corner.spef $(FLOW_BUILD)/6_final.odb --work $(LOG)/timing_model \
+	        --platform $(PLATFORM_BUILD) 2>&1 | tee $(LOG)/check_timing_model_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
 
 # Reports on the placed design
 place-report: $(FLOW_BUILD)/3_5_detail_place.odb flow/report_timing.tcl
