@@ -86,8 +86,11 @@ def is_tree_load(iterm):
     return is_tree_cell(iterm.getInst())
 
 
+# Antenna diodes are not loads: a diode on a trunk net left the net, and every net below it, out of the trunk in run r05
+# (294 of about 2,900 trunk nets found).
 def loads(net):
-    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    return [iterm for iterm in net.getITerms()
+            if iterm.isInputSignal() and iterm.getInst().getMaster().getType() != "CORE_ANTENNACELL"]
 
 
 def tree_output_net(iterm):
