@@ -37,16 +37,35 @@ proc report_stage {tag} {
     puts "eco: $tag slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 }
 
-# Antenna round
-# One round: run r03's round in this stage took 194 nets with violations to 45 in about 20 minutes. No nets are
-# rerouted from their guides afterwards: in r03 that took the route's last violations from 1 to 3, and in the trial on
-# r02 from 23 to 32.
-if {[check_antennas]} {
-    repair_antennas -ratio_margin 10
-    route_changed
-} else {
-    puts "eco: no antenna violations, no round"
+# Legalize the new diodes with the rule's padding
+# The antenna repair places its diodes without padding (723 padded sites held a diode after run r05's detailed route),
+# so every other cell is locked while the legalizer moves the diodes out of padded sites.
+proc legalize_diodes {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
+
+# Antenna rounds
+# Run r03's round in this stage took 194 nets with violations to 45 in about 20 minutes, and one round left 25 to 32
+# nets in runs r04 and e02, so up to three rounds are run. No nets are rerouted from their guides afterwards: in r03
+# that took the route's last violations from 1 to 3, and in the trial on r02 from 23 to 32.
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas -ratio_margin 10
+    legalize_diodes
+    route_changed
+    incr round
+}
+puts "eco: $round antenna rounds"
 check_antennas -report_file $build/reports/5_3_eco_antennas_$tag.rpt
 
 # Save, then extract and report on the new parasitics
