@@ -441,3 +441,53 @@ something.
      - 0 after the last route; 25 antenna nets
      -
      - :doc:`e02_repair_with_estimates`
+   * - c06 clock tree trials on r05's placement (six trees, before balancing)
+     - aadfa02 and trial copies of ``flow/cts.tcl``
+     - clock tree, before balancing
+     -
+     -
+     -
+     -
+     -
+     - latest group 3.766 to 5.516 ns (base 3.891)
+     - :doc:`c06_clock_breakdown`
+   * - g14a-d global-route trials on r05's tree (top rows free, no met5 over macros)
+     - working tree of aadfa02
+     - global route
+     -
+     -
+     -
+     - 1,143 (g14c; r05 2,163)
+     -
+     -
+     - :doc:`g14_macro_routing`
+   * - g14 npc.2 check of r05's placement, and2_0 padded
+     - working tree of aadfa02
+     - detailed placement, legalized again
+     -
+     -
+     -
+     -
+     - npc.2 1 to 0 (cells only, before fill)
+     -
+     - :doc:`g14_npc2_padding`
+   * - r05 full flow of the corrected repair stage
+     - aadfa02
+     - GDS; sign-off subset (parasitics, slack, clocks, electrical, antenna)
+     - -0.233 (sign-off)
+     - -2.7
+     - +0.022
+     - 2,160 at global route
+     - 0 in the detailed route; 25 antenna nets
+     - 123,187 cells after synthesis
+     - :doc:`r05_baseline_run`
+   * - g15 macro top edges below a gcell boundary, outline fixed
+     - c367bef with ``snap_top`` changed
+     - global route
+     -
+     -
+     -
+     - 1,500 (r06: 1,329)
+     -
+     -
+     - :doc:`g15_macro_top_edges`
