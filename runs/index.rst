@@ -491,3 +491,13 @@ something.
      -
      -
      - :doc:`g15_macro_top_edges`
+   * - e03 three antenna rounds with legalized diodes on r05's repair route
+     - dbae049 (last stage only)
+     - final database (no GDS); sign-off parasitics, slack, clocks, electrical, antenna
+     - -0.221 (sign-off)
+     - -1.6
+     - -0.040 (ff)
+     - (r05's)
+     - 4 antenna nets; padding 0
+     -
+     - :doc:`e03_antenna_rounds`
