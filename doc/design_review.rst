@@ -174,10 +174,17 @@ Run r02, the first whole ``signoff run`` on a routed database, adds:
   passes).
 * R13: the congestion maps of g10 and g12 show overflow at the reference
   generator, across P1 and along the south macro row, not in the gaps
-  between macro columns; the gaps were widened to 133.86 um.
+  between macro columns; the gaps were widened to 133.86 um. Trial g14
+  traced the overflow across P1 and the macro rows to the global router's
+  first stage, which counted met5 over the macros for signal nets; with
+  that capacity taken off, run r06 had 1,329 overflows against r05's
+  2,160, none of g14c's inside a macro. The rest, at the reference
+  generator and in the middle band, is open.
 * R14: on extracted parasitics the core clock's insertion is 4.270 ns
   against 3.5 and its skew 0.781 ns against 0.6 (``scripts/clock_report.tcl``).
-  Open.
+  Run r05 read 4.072 ns and 0.543 ns on the platform's extraction. Record
+  c06 breaks the path down by level and shows that each trunk level drives
+  about 0.5 pF; three tree changes did not bring it under the limit. Open.
 * R6 and R17: the rules script on r02 finds 4 shapes of ``fabric_clk`` on
   reserved met4 tracks at its pin, outside the exempt strips, and fails, as
   it must on a database with a wire on a reserved track; 789 shapes are
