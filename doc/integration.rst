@@ -1280,20 +1280,23 @@ Clocks
    * - ``core_clk``
      - south edge near the south-west corner, met4
      - 12.52 ns
-     - *pending*
-     - *pending*
+     - 3.529 to 4.072 ns (run r05)
+     - 0.543 ns (run r05)
    * - ``fabric_clk``
      - south edge, met4
      - 20 ns
-     - *pending*
-     - *pending*
+     - 2.242 to 2.471 ns (run r05)
+     - 0.230 ns (run r05)
 
-The two clocks are asynchronous to each other. The specification limits
-the core clock's insertion delay to 3.5 ns and its skew to 0.6 ns. Run r04
-missed both, with an insertion delay of 3.787 to 4.553 ns and a skew of
-0.766 ns at ss, and its tree is not that of the release. Balance your
+The two clocks are asynchronous to each other. The figures are run r05's,
+from ``scripts/clock_report.tcl`` on the platform's extraction of its
+repair-stage database, over register and SRAM clock pins; on the sign-off
+extraction the insertion delay reads about 10% longer (trial e02: 4.491 ns
+and 0.751 ns). The specification limits the core clock's insertion delay
+to 3.5 ns and its skew to 0.6 ns, so the insertion delay is a miss, and
+the release run's tree differs from r05's in its leaves. Balance your
 clock tree to the block's ``core_clk`` and ``fabric_clk`` pins against the
-insertion delay of the release run.
+insertion delay that the release run's timing models carry.
 
 Resets
 ------
