@@ -20,7 +20,7 @@ proc route_with_retry {report} {
         if {[llength $pins] == 0} {
             error $message
         }
-        set pin [lindex $pins end]
+        set pin [string map {\\ {}} [lindex $pins end]]
         set inst [$block findInst [file dirname $pin]]
         if {$inst eq "NULL"} {
             error "$message: no instance for $pin"
