@@ -157,8 +157,8 @@ global_route -end_incremental -allow_congestion
 # Detailed route of the changed nets
 # The detailed router keeps the routed wires and routes the nets without them; its layer range is the signal range.
 set_routing_layers -signal met1-met5 -clock met4-met5
-source flow/route_retry.tcl
-route_with_retry $build/reports/5_3_eco_drc_repair.rpt
+file delete -force $build/reports/5_3_eco_drc_repair.rpt
+detailed_route -output_drc $build/reports/5_3_eco_drc_repair.rpt -verbose 1
 
 # Save; flow/eco_antennas.tcl runs the last antenna round, extracts and reports, in a process of its own
 write_db $build/5_3_eco_route.odb

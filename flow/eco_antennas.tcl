@@ -20,9 +20,9 @@ file mkdir $build/reports
 
 # Each route writes its violations anew, so that the report always belongs to the last route.
 set_routing_layers -signal met1-met5 -clock met4-met5
-source flow/route_retry.tcl
 proc route_changed {} {
-    route_with_retry $::build/reports/5_3_eco_drc_$::tag.rpt
+    file delete -force $::build/reports/5_3_eco_drc_$::tag.rpt
+    detailed_route -output_drc $::build/reports/5_3_eco_drc_$::tag.rpt -verbose 1
 }
 
 proc report_stage {tag} {
