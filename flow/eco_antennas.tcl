@@ -58,40 +58,11 @@ proc legalize_diodes {} {
 # Run r03's round in this stage took 194 nets with violations to 45 in about 20 minutes, and one round left 25 to 32
 # nets in runs r04 and e02, so up to three rounds are run. No nets are rerouted from their guides afterwards: in r03
 # that took the route's last violations from 1 to 3, and in the trial on r02 from 23 to 32.
-# Take a round back when its route stops
-# In run r06 the route after the first round stopped with DRT-1231 (a flop's RESET_B without an access point) on a net
-# that the round had not changed. The round's diodes are then removed, the changed nets are routed again without them,
-# and no further round is run.
-proc diode_names {} {
-    set names {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-            lappend names [$inst getName]
-        }
-    }
-    return $names
-}
 set round 0
 while {[check_antennas] && $round < 3} {
-    set before [lsort [diode_names]]
     repair_antennas -ratio_margin 10
     legalize_diodes
-    if {[catch {route_changed} message]} {
-        set removed 0
-        foreach name [diode_names] {
-            if {[lsearch -exact -sorted $before $name] < 0} {
-                set inst [[ord::get_db_block] findInst $name]
-                foreach iterm [$inst getITerms] {
-                    $iterm disconnect
-                }
-                odb::dbInst_destroy $inst
-                incr removed
-            }
-        }
-        puts "eco: the route of round [expr {$round + 1}] stopped ($message), its $removed diodes are removed"
-        route_changed
-        break
-    }
+    route_changed
     incr round
 }
 puts "eco: $round antenna rounds"
