@@ -58,8 +58,11 @@ proc legalize_diodes {} {
 # Run r03's round in this stage took 194 nets with violations to 45 in about 20 minutes, and one round left 25 to 32
 # nets in runs r04 and e02, so up to three rounds are run. No nets are rerouted from their guides afterwards: in r03
 # that took the route's last violations from 1 to 3, and in the trial on r02 from 23 to 32.
+# ECO_ROUNDS sets another count: run r06's repair stage was run again with none before the repair, since its first
+# round's route stopped with DRT-1231 (a flop's RESET_B without an access point).
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set round 0
-while {[check_antennas] && $round < 3} {
+while {$round < $rounds && [check_antennas]} {
     repair_antennas -ratio_margin 10
     legalize_diodes
     route_changed
