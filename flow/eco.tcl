@@ -69,9 +69,10 @@ global_route -start_incremental -allow_congestion
 # A trial at 600 um on r03 left setup at -0.776 ns after repair_design against -0.292 before it, with the warning
 # that 600 um is shorter than the buffers' best spacing of about 3 mm (RSZ-0065); the part of that due to the shorter
 # wires alone was not measured. The last antenna round of the trial brought the antenna nets to 18.
-# The margins leave room for the last antenna round's diodes and reroutes: with 15% each, trial e02 ended with 600 slew
-# misses at ss, the worst at that round's diodes (3.257 ns).
-repair_design -slew_margin 50 -cap_margin 30 -max_wire_length 1000
+# Trial e02 ended with 600 slew misses at ss, the worst at the last antenna round's diodes (3.257 ns), but margins of
+# 50% for slew and 30% for capacitance stopped repair_design with a segmentation fault at its start on run r06's
+# route, so the margins stay at 15%.
+repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 1000
 # The platform's extraction read run r02's worst setup 0.21 ns better than sign-off's at ss, hence the margin.
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 # Hold in both modes: the test controls are set free as in the flow SDC, so that shift paths (flop to flop through
