@@ -501,3 +501,13 @@ something.
      - 4 antenna nets; padding 0
      -
      - :doc:`e03_antenna_rounds`
+   * - r06 the fixes of r05 and the trials; repair stage stopped (DRT-1231), judged before repair
+     - 815048c (repair stage again by hand at 8196665)
+     - detailed route; finishing stage on the database before repair, no GDS; sign-off subset
+     - -0.172 (sign-off, before repair)
+     - -1.1
+     - +0.019
+     - 1,329 at global route
+     - 0 in the detailed route; 181 antenna nets
+     - 123,896 cells after synthesis; die 7,753,870 um2 (over)
+     - :doc:`r06_fixes_run`

@@ -41,9 +41,73 @@ a reset net appears to need the access points that the first route used;
 the cause was not found.
 
 The stage was then run again by hand on r06's route database with no
-antenna round before the repair (``ECO_ROUNDS=0``, commit 8196665),
-followed by the repair, up to three antenna rounds after it and the
-finishing stage, at 12 threads. Before the repair, on the platform's
-extraction, setup was -0.048 ns and hold +0.025 ns in ``func`` (r05:
--1.400 and -0.039 before its repair), with 1,545 slew and 6 capacitance
-misses at ss.
+antenna round before the repair (``ECO_ROUNDS=0``, commit 8196665). Before
+the repair, on the platform's extraction, setup was -0.048 ns and hold
++0.025 ns in ``func`` (r05: -1.400 and -0.039 before its repair), with
+1,545 slew and 6 capacitance misses at ss. The repair then failed three
+times:
+
+* with the 50% slew and 30% capacitance margins, ``repair_design`` ended
+  in a segmentation fault in its first iteration (commit cd07794 sets the
+  margins back to 15%);
+* with 15% margins the repair ran (221 new cells, 1,614 resized or moved,
+  1,790 nets to route again), and its route stopped with DRT-1231 at
+  ``u_transform/write_count[5]/RESET_B``;
+* with the 54 reset nets set dont-touch the route stopped at the same pin,
+  so the cause is the flop's access points, not its net being changed.
+
+So r06 has no repaired database. Its route database before the repair
+(the repair stage's extraction with no antenna round) was taken through
+the finishing stage and judged by ``signoff run --only
+parasitics,slack,clocks,electrical,antenna -j 6``, to measure what the
+tree, the register copies and the route changes did before any repair.
+No GDS was streamed, and the other sign-off checks were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r05 (after its repair stage)
+     - r06 (before any repair)
+   * - setup, ``func``, ss
+     - -0.233 ns, 23 endpoints, ``u_transform/inverse`` into the rotation
+       ROMs
+     - -0.172 ns, 18 of 23,988 endpoints, ``u_profile/read_lag[3]`` to
+       ``u_profile/half_value[30]``
+   * - hold, worst
+     - +0.022 ns
+     - +0.019 ns at ff
+   * - clock-pin slew at tt
+     - 317 ps, 660 of 11,036 pins over 150 ps
+     - 281 ps, 102 of 11,356 pins over
+   * - core insertion and skew at ss (platform extraction)
+     - 4.072 ns, 0.543 ns
+     - 3.991 ns, 0.605 ns
+   * - slew misses at ss, tt, ff
+     - 600, 37, 10
+     - 2,845, 97, 2 (no repair)
+   * - capacitance misses at ss, tt, ff
+     - 4, 2, 1
+     - 4, 2, 1
+   * - antenna nets
+     - 25
+     - 181 (no round after the detailed route's)
+   * - trunk segments off met4 and met5, padding
+     - 6,497, 91
+     - 7,353, 683 (the detailed route's diodes, not legalized)
+   * - global route overflow
+     - 2,160
+     - 1,329
+
+The register copies removed the ``inverse`` paths from the worst list
+before any repair, and the smaller leaves cut the clock-pin slew misses at
+tt from 660 pins to 102 (``runs/r06_signoff_excerpt.txt``,
+``runs/r06_clock_report.txt``). Insertion delay fell by 0.08 ns and skew
+rose past 0.6 ns, since this tree had no repair after the route. The die
+area, at 7,753,870 um2, misses its limit; later runs use the outline of
+c367bef.
+
+What is left for the next run: the repair stage's route must get past the
+flops whose ``RESET_B`` loses its access points (DRT-1231); a route of all
+signal nets from their guides after the repair, in place of the
+incremental one, is the next thing to try.
