@@ -44,7 +44,7 @@ The stage was then run again by hand on r06's route database with no
 antenna round before the repair (``ECO_ROUNDS=0``, commit 8196665). Before
 the repair, on the platform's extraction, setup was -0.048 ns and hold
 +0.025 ns in ``func`` (r05: -1.400 and -0.039 before its repair), with
-1,545 slew and 6 capacitance misses at ss. The repair then failed three
+1,545 slew and 6 capacitance misses at ss. The repair then failed four
 times:
 
 * with the 50% slew and 30% capacitance margins, ``repair_design`` ended
@@ -54,7 +54,10 @@ times:
   1,790 nets to route again), and its route stopped with DRT-1231 at
   ``u_transform/write_count[5]/RESET_B``;
 * with the 54 reset nets set dont-touch the route stopped at the same pin,
-  so the cause is the flop's access points, not its net being changed.
+  so the cause is the flop's access points, not its net being changed;
+* a trial of the same repair in a folder of its own (e04), whose route
+  skipped pin access (``detailed_route -no_pin_access``) to keep the
+  access points of the first route, aborted (signal 6) before routing.
 
 So r06 has no repaired database. Its route database before the repair
 (the repair stage's extraction with no antenna round) was taken through
