@@ -1,7 +1,8 @@
 # Repair on extracted parasitics
 # A scripted ECO round on the routed database: slew, capacitance, setup and hold repair on extracted parasitics,
-# legalization of the new, resized and misplaced cells only, an incremental global route and a detailed route of the
-# changed nets. flow/eco_antennas.tcl runs an antenna round before it (and extracts its result) and one after it.
+# legalization of the new, resized and misplaced cells only, an incremental global route, a detailed route of every
+# net from its guides and the antenna rounds, all in this process. flow/eco_antennas.tcl extracts the route before it
+# and the result after it, each in a process of its own.
 # Run r02 left 2,949 slew and 4 capacitance misses and -0.401 ns of setup at ss after routing, where no repair had
 # seen routed wires, and 67 nets over the antenna rule. Run r03 repaired after its first antenna round but before its
 # second, whose diodes and reroutes then left 1,204 slew and 44 capacitance misses at sign-off.
@@ -81,7 +82,9 @@ unset_case_analysis [get_ports scan_enable]
 unset_case_analysis [get_ports test_mode]
 set_input_delay {*}[at_mean_arrival core_clk] -max 5.0 [get_ports {scan_enable test_mode}]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_enable test_mode}]
-repair_timing -hold -hold_margin 0.05
+# The margin is 0.1 ns: trial e03's three antenna rounds after run r05's repair took hold from +0.022 to -0.040 ns at
+# ff, and the rounds still follow the repair here.
+repair_timing -hold -hold_margin 0.1
 
 # Legalize the new and resized cells and the antenna diodes only
 # Unchanged placed cells are locked for the legalizer and set free again after it; the tree's cells are fixed already.
@@ -110,7 +113,7 @@ if {[catch {check_placement -verbose} message]} {
     puts "eco: placement check failed: $message"
 }
 
-# Drop the wires of every net that touches a new, resized or moved cell, or whose pins changed
+# Count the new, resized and moved cells and the nets that touch them or whose pins changed
 set dirty [dict create]
 set new_cells 0
 set changed_cells 0
@@ -143,23 +146,37 @@ foreach net [$block getNets] {
         dict set dirty $name 1
     }
 }
+puts "eco: $new_cells new cells, $changed_cells resized or moved, [dict size $dirty] nets changed"
+global_route -end_incremental -allow_congestion
+
+# Detailed route of every net from its guides
+# Every route of only the changed nets in run r06 stopped with DRT-1231 (a flop's RESET_B, on a net that the repair had
+# not touched, without an access point inside its router window), also with the stored access points cleared (trial
+# e05) and with the wires round the named pin dropped as well (the fault moved to another flop). So every wire is
+# dropped, and the router routes the whole block again from the guides: the changed nets' guides from the incremental
+# global route above, the others' from the global route stage. Its layer range is the signal range.
 set destroyed 0
-foreach name [dict keys $dirty] {
-    set net [$block findNet $name]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
-puts "eco: $new_cells new cells, $changed_cells resized or moved, wires of $destroyed nets dropped for rerouting"
-global_route -end_incremental -allow_congestion
-
-# Detailed route of the changed nets
-# The detailed router keeps the routed wires and routes the nets without them; its layer range is the signal range.
+puts "eco: wires of $destroyed nets dropped for rerouting"
 set_routing_layers -signal met1-met5 -clock met4-met5
 file delete -force $build/reports/5_3_eco_drc_repair.rpt
 detailed_route -output_drc $build/reports/5_3_eco_drc_repair.rpt -verbose 1
 
-# Save; flow/eco_antennas.tcl runs the last antenna round, extracts and reports, in a process of its own
+# Antenna rounds, in this process
+# Up to three, as in trial e03 (25 nets to 4 on run r05's repair route).
+source flow/antenna_rounds.tcl
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+puts "eco: [antenna_rounds $rounds $build/reports/5_3_eco_drc_repair.rpt] antenna rounds"
+check_antennas -report_file $build/reports/5_3_eco_antennas_repair.rpt
+
+# Save; flow/eco_antennas.tcl extracts and reports in a process of its own
 write_db $build/5_3_eco_route.odb

@@ -95,8 +95,10 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_rout
 # Repair on extracted parasitics
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
-# An antenna round and its extraction, the repair and its route, and a last antenna round, each in a process of its own.
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_antennas.tcl flow/padding.tcl $(STAGE_DEPS)
+# The route's extraction, the repair with its route and antenna rounds, and the result's extraction, each in a process
+# of its own.
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_antennas.tcl flow/antenna_rounds.tcl \
+                           flow/padding.tcl $(STAGE_DEPS)
 	ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco_antennas.odb ECO_TAG=first \
 	    $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(LOG)/5_3_eco_antennas.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG)/5_3_eco.log

@@ -511,3 +511,13 @@ something.
      - 0 in the detailed route; 181 antenna nets
      - 123,896 cells after synthesis; die 7,753,870 um2 (over)
      - :doc:`r06_fixes_run`
+   * - e05 repair-stage routes with the stored access points cleared, on r06's databases
+     - 8196665 with the clearing added (trial folder)
+     - antenna round's detailed route: stopped (DRT-1231, same pin as r06); repair stopped before its route
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`e05_cleared_access_points`
