@@ -21,8 +21,15 @@ proc legalize_diodes {} {
     }
 }
 
-# Up to count rounds of diodes and the route of the changed nets; returns the number run
+# Up to count rounds of diodes and the route of the changed nets, at most one in a process; returns the number run
+# In trial e06 on run r06's repair, the first round in the routing process took 265 nets to 60 and routed clean, and
+# the second round's route stopped with DRT-0206 (checkConnectivity break on a net with two new diodes), which ended
+# the process without a database. So a process runs one round, and a larger count is cut to one with a note.
 proc antenna_rounds {count drc_report} {
+    if {$count > 1} {
+        puts "antenna_rounds: $count rounds asked for, one is run in this process (trial e06: DRT-0206 in a second)"
+        set count 1
+    }
     set round 0
     while {$round < $count && [check_antennas]} {
         repair_antennas -ratio_margin 10

@@ -171,10 +171,11 @@ set_routing_layers -signal met1-met5 -clock met4-met5
 file delete -force $build/reports/5_3_eco_drc_repair.rpt
 detailed_route -output_drc $build/reports/5_3_eco_drc_repair.rpt -verbose 1
 
-# Antenna rounds, in this process
-# Up to three, as in trial e03 (25 nets to 4 on run r05's repair route).
+# Antenna round, in this process
+# One: trial e03 took run r05's repair route from 25 nets to 4 in three rounds, but in trial e06 the second round in
+# the routing process broke the route (see flow/antenna_rounds.tcl).
 source flow/antenna_rounds.tcl
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 puts "eco: [antenna_rounds $rounds $build/reports/5_3_eco_drc_repair.rpt] antenna rounds"
 check_antennas -report_file $build/reports/5_3_eco_antennas_repair.rpt
 

@@ -521,3 +521,13 @@ something.
      -
      -
      - :doc:`e05_cleared_access_points`
+   * - e06 repair stage with every net routed again from its guides, on r06's extracted route
+     - b023675 (trial folder)
+     - repair route 0 violations; first in-process antenna round 265 to 60 nets; second round stopped (DRT-0206), no database
+     -
+     -
+     -
+     -
+     - 0 after the first round
+     -
+     - :doc:`e06_full_reroute`
