@@ -6,11 +6,17 @@
 
 # Legalize the new diodes with the rule's padding
 # The antenna repair places its diodes without padding (723 padded sites held a diode after run r05's detailed route),
-# so every other cell is locked while the legalizer moves the diodes out of padded sites.
-proc legalize_diodes {} {
+# so the legalizer moves the new diodes out of padded sites while every cell that was there before the round is locked.
+# Earlier diodes are locked too: they are routed, and when the legalizer was free to move them, the round's route broke
+# their nets (DRT-0206, checkConnectivity break on a net with two older diodes: trial e06's second round and the first
+# round of run r07's repair stage).
+proc legalize_diodes {before} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        if {[dict exists $before [$inst getName]] || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -21,22 +27,14 @@ proc legalize_diodes {} {
     }
 }
 
-# Up to count rounds of diodes and the route of the changed nets, at most one in a process; returns the number run
-# In trial e06 on run r06's repair, the first round in the routing process took 265 nets to 60 and routed clean, and
-# the second round's route stopped with DRT-0206 (checkConnectivity break on a net with two new diodes), which ended
-# the process without a database. So a process runs one round, and a larger count is cut to one with a note.
-proc antenna_rounds {count drc_report} {
-    if {$count > 1} {
-        puts "antenna_rounds: $count rounds asked for, one is run in this process (trial e06: DRT-0206 in a second)"
-        set count 1
+# One round: diodes on the nets over the rule, their legalization and the route of the changed nets
+proc antenna_round {drc_report} {
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] 1
     }
-    set round 0
-    while {$round < $count && [check_antennas]} {
-        repair_antennas -ratio_margin 10
-        legalize_diodes
-        file delete -force $drc_report
-        detailed_route -output_drc $drc_report -verbose 1
-        incr round
-    }
-    return $round
+    repair_antennas -ratio_margin 10
+    legalize_diodes $before
+    file delete -force $drc_report
+    detailed_route -output_drc $drc_report -verbose 1
 }

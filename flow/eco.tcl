@@ -171,13 +171,20 @@ set_routing_layers -signal met1-met5 -clock met4-met5
 file delete -force $build/reports/5_3_eco_drc_repair.rpt
 detailed_route -output_drc $build/reports/5_3_eco_drc_repair.rpt -verbose 1
 
-# Antenna round, in this process
-# One: trial e03 took run r05's repair route from 25 nets to 4 in three rounds, but in trial e06 the second round in
-# the routing process broke the route (see flow/antenna_rounds.tcl).
+# Antenna rounds, in this process
+# The route is written first. Each round that completes writes the database again; a round whose route stops is
+# reported and ends the rounds, and the database of the last complete route stands. One round by default: each takes
+# about a quarter of an hour, and trial e03 took run r05's repair route from 25 nets to 4 in three.
+write_db $build/5_3_eco_route.odb
 source flow/antenna_rounds.tcl
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
-puts "eco: [antenna_rounds $rounds $build/reports/5_3_eco_drc_repair.rpt] antenna rounds"
-check_antennas -report_file $build/reports/5_3_eco_antennas_repair.rpt
-
-# Save; flow/eco_antennas.tcl extracts and reports in a process of its own
-write_db $build/5_3_eco_route.odb
+set round 0
+while {$round < $rounds && [check_antennas]} {
+    if {[catch {antenna_round $build/reports/5_3_eco_drc_repair.rpt} message]} {
+        puts "eco: antenna round [expr {$round + 1}] stopped ($message); the database of the last complete route stands"
+        break
+    }
+    incr round
+    write_db $build/5_3_eco_route.odb
+}
+puts "eco: $round antenna rounds completed"

@@ -37,7 +37,11 @@ proc report_stage {tag} {
 # rounds run in flow/eco.tcl, in the process of its route. ECO_ROUNDS sets a count for trials.
 source flow/antenna_rounds.tcl
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
-set round [antenna_rounds $rounds $build/reports/5_3_eco_drc_$tag.rpt]
+set round 0
+while {$round < $rounds && [check_antennas]} {
+    antenna_round $build/reports/5_3_eco_drc_$tag.rpt
+    incr round
+}
 puts "eco: $round antenna rounds"
 check_antennas -report_file $build/reports/5_3_eco_antennas_$tag.rpt
 
