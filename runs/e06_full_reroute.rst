@@ -33,9 +33,20 @@ Results:
   which ended the process without a database.
 
 So commit b023675's three rounds would end the release run's repair
-stage the same way. The next commit runs one round in the routing
-process (``flow/antenna_rounds.tcl`` cuts a larger count to one, and
-``flow/eco.tcl`` asks for one). The antenna nets left after that round
-stay open. Hold margin 0.1 ns gave 111 hold buffers here, against 12 at
+stage the same way. Commit c8ec2e0 ran one round in the routing process,
+and in run r07 that first round broke the same way (DRT-0206 on
+``u_capture/net9981``, a flop's ``D`` net whose two diodes,
+``ANTENNA_3327`` and ``ANTENNA_3329``, came from the detailed-route
+stage). The likely cause, common to both and not proven otherwise than by
+r07's next attempt below: the round's diode legalization
+locked every cell but the diodes, so diodes that were already routed
+were free to move (5,394 cells were legalized in r07's round: its 1,104
+new diodes and the 4,290 earlier ones), and a moved diode leaves its wire
+behind. Commit
+9246114 locks every cell that was there before the round, earlier diodes
+included, writes the route before the rounds and after each complete
+one, and keeps the last complete route if a round's route stops. Run r07's
+repair stage with it completed its round (314 nets to 71 on the
+platform's check). Hold margin 0.1 ns gave 111 hold buffers here, against 12 at
 0.05 ns in r06's repair. No extraction or sign-off check was run on the
 trial, since it wrote no database.
