@@ -213,3 +213,15 @@ Run r04, one uninterrupted ``make signoff`` from a clean checkout, changes:
   ss, with clock-pin slew misses down from 4,258 pins to 715 (record c05).
   Open.
 * R6 and R17: the reserved met4 tracks pass (0 shapes, 778 exempt).
+
+Run r07, the release run of 1.0 (commit 9246114), changes:
+
+* R11: slew misses 652 pins at ss, worst at a diode of the antenna round
+  that follows the repair; capacitance misses 2, SRAM read data at 30.4
+  fF against 27.56. Open.
+* R12: static drop 0.723% on VPWR and 0.720% on VGND against 3%.
+* R13: 1,401 overflows, at the reference generator and the search engine.
+  Open.
+* R14: insertion 4.546 ns against 3.5 and skew 1.150 ns against 0.6 on
+  the sign-off extraction; clock-pin slew misses 110 pins at tt. Open.
+* R6 and R17: the reserved met4 tracks pass (0 shapes, 787 exempt).

@@ -7,10 +7,10 @@ signal pins on met2, met3 and met4. You route the chip's tuner control wiring
 across it on the reserved met4 tracks. This page gives what you need to place,
 connect and time the block.
 
-The block is not signed off (see the README). Take every figure below as one
-of a block still in closure, and note that its timing rests on the SRAMs'
-typical-only views, so the timing figures are estimates. Figures marked
-*pending* are filled in from the release run, which has not been made.
+The block is not signed off (see the README). The figures below are those
+of release 1.0, run r07 of commit 9246114, unless they say otherwise. The
+block's timing rests on the SRAMs' typical-only views, so the timing
+figures are estimates.
 
 Views
 -----
@@ -65,9 +65,9 @@ The checks
 the database: every reserved met4 track in a tuner crossing column is open
 from the south to the north edge, every metal shape of the block lies inside
 the obstructions and pins of its layer, and every pin is on its own layer,
-rectangle and edge. On the routed database of run r05 (before its repair
-stage) the abstract passes all three, with 164 of 164 tracks open and none
-of 3,475,454 shapes uncovered. The abstract that OpenROAD writes with
+rectangle and edge. On run r07's final database the abstract passes all
+three, with 164 of 164 tracks open and none of 4,731,895 shapes uncovered
+(and on run r05's route before its repair, none of 3,475,454). The abstract that OpenROAD writes with
 ``-bloat_occupied_layers`` obstructs all of met4 and fails with 0 of the
 164 tracks open, and an abstract with one met4 strip taken out fails with
 25 shapes uncovered.
@@ -76,8 +76,8 @@ of 3,475,454 shapes uncovered. The abstract that OpenROAD writes with
 parasitics and that corner's model in a wrapper, each in a session of its
 own, with port delays of zero, no derate and no uncertainty. It compares
 setup and hold of every input and clock-to-output of every output, port by
-port, within 10 ps. On the same routed database, with parasitics extracted
-by OpenRCX, the two sides agree within 1 ps at every corner. The first models it was run on had been written with
+port, within 10 ps. On run r07's views and sign-off parasitics none of the
+237 figures is off at any corner, the largest difference being 0.4 ps. The first models it was run on had been written with
 the constraints' 20 fF output load folded into the parasitics, so that each
 clock-to-output counted that load twice. They failed by up to 75 ps at ss
 (``ahb_hrdata[16]``), and ``flow/views.tcl`` now takes the output loads off
@@ -87,7 +87,8 @@ fails on 211 of 237 figures.
 Outline
 -------
 
-The outline is that of commit aadfa02 (run r05). The block is a rectangle
+The outline is fixed at RTL freeze by commit c367bef and is the same as
+that of run r05 (commit aadfa02); run r07 was built in it. The block is a rectangle
 with its origin at the lower-left corner of the die.
 
 .. list-table::
@@ -118,7 +119,8 @@ The table below is generated from the final database by
 ``scripts/pin_table.py`` (``openroad -python -no_splash -exit
 scripts/pin_table.py build/flow/6_final.odb doc/integration.rst``); do not
 edit it by hand. Positions are the centres of the pins along their edges,
-in block coordinates. The pins are those of run r05, commit aadfa02.
+in block coordinates. The pins are those of run r07, commit 9246114
+(the same as run r05's).
 
 .. pin table begin
 
@@ -1280,23 +1282,26 @@ Clocks
    * - ``core_clk``
      - south edge near the south-west corner, met4
      - 12.52 ns
-     - 3.529 to 4.072 ns (run r05)
-     - 0.543 ns (run r05)
+     - 3.396 to 4.546 ns
+     - 1.150 ns
    * - ``fabric_clk``
      - south edge, met4
      - 20 ns
-     - 2.242 to 2.471 ns (run r05)
-     - 0.230 ns (run r05)
+     - 1.990 to 2.072 ns
+     - 0.082 ns
 
-The two clocks are asynchronous to each other. The figures are run r05's,
-from ``scripts/clock_report.tcl`` on the platform's extraction of its
-repair-stage database, over register and SRAM clock pins; on the sign-off
-extraction the insertion delay reads about 10% longer (trial e02: 4.491 ns
-and 0.751 ns). The specification limits the core clock's insertion delay
-to 3.5 ns and its skew to 0.6 ns, so the insertion delay is a miss, and
-the release run's tree differs from r05's in its leaves. Balance your
-clock tree to the block's ``core_clk`` and ``fabric_clk`` pins against the
-insertion delay that the release run's timing models carry.
+The two clocks are asynchronous to each other. The figures are run r07's,
+from ``scripts/clock_report.tcl`` on the sign-off extraction at ss, over
+register and SRAM clock pins (``runs/r07_clock_report.txt``): the earliest
+core_clk sink is an SRAM clock pin (3.396 ns), the earliest register 3.460
+ns, the latest a register of the reference generator (4.546 ns). The
+specification limits the core clock's insertion delay to 3.5 ns and its
+skew to 0.6 ns, so both are misses. The registers that take the block's
+ports are closer: their spread at ss is 0.359 ns about a mean of 3.832 ns
+for core_clk and 0.045 ns about 1.941 ns for fabric_clk (sign-off port
+skew). Balance your clock tree to the block's ``core_clk`` and
+``fabric_clk`` pins against the insertion delay that the timing models
+carry on their clock pins, which is that of run r07.
 
 Resets
 ------
@@ -1360,7 +1365,7 @@ Scan
 ----
 
 Every flop is a scan flop on one of nine chains, stitched by location in
-run r05:
+run r07:
 
 .. list-table::
    :header-rows: 1
@@ -1370,7 +1375,7 @@ run r05:
      - Flops each
    * - 0 to 7 (``scan_in[0..7]`` to ``scan_out[0..7]``)
      - ``core_clk``
-     - 1,341 or 1,342 (10,731 in all)
+     - 1,381 or 1,382 (11,051 in all)
    * - 8 (``scan_in[8]`` to ``scan_out[8]``)
      - ``fabric_clk``
      - 305
@@ -1393,7 +1398,7 @@ Power and IR drop
    * - ss_100C_1v60
      - not measured
    * - tt_025C_1v80
-     - 164.8 in run r04 (estimate); release run *pending*
+     - 171.8 (estimate)
    * - ff_n40C_1v95
      - not measured
 
@@ -1408,11 +1413,11 @@ corner only.
      - Static drop inside the block
      - Left to the chip's grid
    * - ``VPWR``
-     - *pending*
-     - 3% less the block's drop, *pending*
+     - 0.723% (13 mV)
+     - 2.28%
    * - ``VGND``
-     - *pending*
-     - 3% less the block's drop, *pending*
+     - 0.720% (13 mV)
+     - 2.28%
 
 The specification allows a static drop of 3% of the supply on each rail
 from the chip's supply to the block's cells. The block's share is measured
@@ -1441,11 +1446,15 @@ check sees the block's side of each net.
 What is not signed off
 ----------------------
 
-* The block itself: the last full sign-off run (r04) gave SIGNOFF FAIL, with
-  setup, hold, clock tree, slew and capacitance, antenna, DRC and the
-  manufacturability rules open (see the README and ``signoff/pending``).
-* The release run of the views, with its insertion delay, skew, static drop
-  and power, has not been made.
+* The block itself: run r07 gave SIGNOFF FAIL. Setup and hold in both
+  modes, DRC, LVS, IR drop and power pass; antenna (71 nets), slew (652
+  pins at ss) and capacitance (two SRAM read-data pins at 30 fF against
+  27.56), clock-pin slew at tt, clock insertion (4.546 ns) and skew (1.150
+  ns), the clock-trunk rule and 80 registers of the rtl check are open
+  (see the README and ``signoff/pending``). An antenna miss inside the
+  block can matter to your own antenna check only through the block's
+  pins, whose areas the abstract gives.
 * The timing models rest on the SRAMs' typical-only views, and they leave
   derates and uncertainty to you.
 * The SRAMs' antenna gate area is assumed, not taken from the kit.
+* Power is measured at tt only.

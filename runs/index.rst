@@ -531,3 +531,13 @@ something.
      - 0 after the first round
      -
      - :doc:`e06_full_reroute`
+   * - r07 release run of 1.0: the whole flow, sign-off and views
+     - 9246114 (stages before the repair built at f1e5b31 with the same inputs)
+     - GDS, full sign-off (SIGNOFF FAIL: stale pending rows; antenna, electrical, clocks, rtl open), views
+     - +0.082 (sign-off)
+     - 0
+     - +0.065 (ff)
+     - 1,401 at global route
+     - 0 markers; 71 antenna nets
+     - 123,896 cells after synthesis; die 7,732,048 um2
+     - :doc:`r07_release_run`
