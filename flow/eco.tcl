@@ -86,6 +86,83 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_enable t
 # ff, and the rounds still follow the repair here.
 repair_timing -hold -hold_margin 0.1
 
+# Pins that repair_design leaves over their limits
+# Run r07's worst slew miss (5.672 ns at ss) was a net that repair_design leaves alone, an o21ai_0 driving 560 um of
+# wire to a register whose other inputs make the net constant in the netlist, and its two capacitance misses were
+# SRAM read-data pins, which it does not buffer either (30.38 fF against the macro's 27.56 fF). Such a net's driver is
+# set to the strongest cell of its kind here, and an SRAM output over its limit gets a buffer at the pin.
+proc strongest_master {master} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} [$master getName] -> base size]} {
+        return NULL
+    }
+    if {[regexp {(clk|dly|diode|conb|sdlclkp|dlclkp|tap|fill|decap)} $base]} {
+        return NULL
+    }
+    foreach candidate {16 12 8 6 4 2} {
+        if {$candidate <= $size} {
+            break
+        }
+        set stronger [[ord::get_db] findMaster ${base}_$candidate]
+        if {$stronger ne "NULL"} {
+            return $stronger
+        }
+    }
+    return NULL
+}
+proc leftover_fixes {} {
+    set block [ord::get_db_block]
+    set report $::build/reports/5_3_eco_leftover.txt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set resized 0
+    set buffered 0
+    set seen [dict create]
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [dict exists $seen [get_full_name $net]]} {
+            continue
+        }
+        dict set seen [get_full_name $net] 1
+        # The database keeps a bus bit's brackets escaped
+        set db_net [$block findNet [regsub -all {([][])} [get_full_name $net] {\\\1}]]
+        if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$db_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                set box [$iterm getBBox]
+                insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net \
+                    -location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]] \
+                    -buffer_name eco_read_buffer_$buffered -net_name eco_read_net_$buffered
+                incr buffered
+            } elseif {![string match clock_* [$inst getName]] && ![string match trunk_* [$inst getName]]} {
+                set stronger [strongest_master $master]
+                if {$stronger ne "NULL"} {
+                    replace_cell [$inst getName] [$stronger getName]
+                    incr resized
+                }
+            }
+        }
+    }
+    puts "eco: leftover misses: $resized drivers set to their strongest cell, $buffered SRAM outputs buffered"
+}
+set dbu [$block getDbUnitsPerMicron]
+leftover_fixes
+
 # Legalize the new and resized cells and the antenna diodes only
 # Unchanged placed cells are locked for the legalizer and set free again after it; the tree's cells are fixed already.
 # The antenna rounds place their diodes without the rule's padding (840 padded sites held cells in run r03, most of
@@ -173,8 +250,9 @@ detailed_route -output_drc $build/reports/5_3_eco_drc_repair.rpt -verbose 1
 
 # Antenna rounds, in this process
 # The route is written first. Each round that completes writes the database again; a round whose route stops is
-# reported and ends the rounds, and the database of the last complete route stands. One round by default: each takes
-# about a quarter of an hour, and trial e03 took run r05's repair route from 25 nets to 4 in three.
+# reported and ends the rounds, and the database of the last complete route stands. ECO_ROUNDS sets the count, one
+# without it; the Makefile gives two. Each takes about 20 minutes at 14 threads: trial e03 took run r05's repair route
+# from 25 nets to 4 in three, and trial e07 run r07's from 296 to 22 in two.
 write_db $build/5_3_eco_route.odb
 source flow/antenna_rounds.tcl
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]

@@ -33,8 +33,10 @@ proc report_stage {tag} {
 }
 
 # Antenna rounds
-# None by default: a round here, in a process of its own, stopped with DRT-1231 in run r06 and in trial e05, so the
-# rounds run in flow/eco.tcl, in the process of its route. ECO_ROUNDS sets a count for trials.
+# ECO_ROUNDS sets the count; none without it. A round here, in a process of its own, stopped with DRT-1231 in run r06
+# and in trial e05, so the main rounds run in flow/eco.tcl, in the process of its route. In trial e07 two rounds here,
+# after the repair's two, completed and took the nets over the rule from 22 to 3. The Makefile runs this step again
+# without rounds if they stop.
 source flow/antenna_rounds.tcl
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
 set round 0

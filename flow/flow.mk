@@ -95,15 +95,24 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_rout
 # Repair on extracted parasitics
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
+# Antenna rounds: in the repair's routing process, and in the process that extracts the result. Trial e07 on run r07's
+# route took the nets over the rule from 296 to 78 and 22 in the first two, and to 7 and 3 in the other two, each
+# round's route in a new process completing; a round that stops there leaves the repair's route to be extracted.
+ECO_ROUNDS ?= 2
+ECO_LAST_ROUNDS ?= 2
+
 # The route's extraction, the repair with its route and antenna rounds, and the result's extraction, each in a process
 # of its own.
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_antennas.tcl flow/antenna_rounds.tcl \
                            flow/padding.tcl $(STAGE_DEPS)
-	ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco_antennas.odb ECO_TAG=first \
+	ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco_antennas.odb ECO_TAG=first ECO_ROUNDS=0 \
 	    $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(LOG)/5_3_eco_antennas.log
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG)/5_3_eco.log
-	ECO_INPUT=5_3_eco_route.odb ECO_OUTPUT=5_3_eco.odb ECO_TAG=last \
-	    $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(LOG)/5_3_eco_last.log
+	ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG)/5_3_eco.log
+	ECO_INPUT=5_3_eco_route.odb ECO_OUTPUT=5_3_eco.odb ECO_TAG=last ECO_ROUNDS=$(ECO_LAST_ROUNDS) \
+	    $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(LOG)/5_3_eco_last.log || \
+	{ echo "eco: the last antenna rounds stopped; extracting the repair route without them" | tee -a $(LOG)/5_3_eco_last.log; \
+	  ECO_INPUT=5_3_eco_route.odb ECO_OUTPUT=5_3_eco.odb ECO_TAG=last ECO_ROUNDS=0 \
+	      $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(LOG)/5_3_eco_last_retry.log; }
 
 # Fill and final views
 FINAL_VIEWS = $(addprefix $(FLOW_BUILD)/6_final,.odb .def .v _power.v .sdc .spef)

@@ -541,3 +541,23 @@ something.
      - 0 markers; 71 antenna nets
      - 123,896 cells after synthesis; die 7,732,048 um2
      - :doc:`r07_release_run`
+   * - c07 routed clock tree by layer and level, on r07's databases (no run)
+     - 9246114 (r07's databases read only)
+     - analysis: the tap nets of the latest and earliest sinks routed on met2 and met3 against met4 and met5 guides
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`c07_routed_tree_layers`
+   * - e07 repair stage with leftover fixes and four antenna rounds, on r07's extracted route
+     - this row's commit (trial folder)
+     - GDS; sign-off subset (antenna, electrical, slack, clocks)
+     - +0.101 (sign-off)
+     - 0
+     - +0.072 (ff)
+     -
+     - 3 antenna nets (sign-off)
+     -
+     - :doc:`e07_leftover_fixes_four_rounds`
