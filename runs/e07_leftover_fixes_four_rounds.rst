@@ -112,7 +112,9 @@ The leftover fixes removed the 5.672 ns miss and one capacitance miss;
 the SRAM pin still over (28.75 fF) read under its limit on the flow's
 extraction, which is why it got no buffer. Four rounds took the antenna
 check from 71 nets to 3, and the two rounds after the repair added about
-a hundred marginal slew misses at diodes, since no repair follows them.
+a hundred slew misses at diodes, since no repair follows them: of the
+254 diode pins over the limit at ss, 155 are within 15% of it (median
+0.807 ns against 0.75) and the worst is 1.463 ns.
 The 277 clock-tree misses are unchanged: they are the tap nets that the
 detailed router puts on met2 and met3 (record c07), which the repair
 does not touch. Trial e07 was not a full sign-off run, so no release
