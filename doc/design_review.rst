@@ -216,12 +216,22 @@ Run r04, one uninterrupted ``make signoff`` from a clean checkout, changes:
 
 Run r07, the release run of 1.0 (commit 9246114), changes:
 
-* R11: slew misses 652 pins at ss, worst at a diode of the antenna round
-  that follows the repair; capacitance misses 2, SRAM read data at 30.4
-  fF against 27.56. Open.
+* R11: slew misses 652 pins at ss, worst (5.672 ns) at a diode on a net
+  that is constant in the netlist and that ``repair_design`` leaves alone
+  (trial e07 found the cause); capacitance misses 2, SRAM read data at
+  30.4 fF against 27.56. Open.
 * R12: static drop 0.723% on VPWR and 0.720% on VGND against 3%.
 * R13: 1,401 overflows, at the reference generator and the search engine.
   Open.
 * R14: insertion 4.546 ns against 3.5 and skew 1.150 ns against 0.6 on
   the sign-off extraction; clock-pin slew misses 110 pins at tt. Open.
 * R6 and R17: the reserved met4 tracks pass (0 shapes, 787 exempt).
+
+Trial e07 (this project's repair stage after r07, judged by a sign-off
+subset, not a full run), changes:
+
+* R11: slew misses 727 pins at ss, worst 1.623 ns on a clock tap net; the
+  5.672 ns miss is gone; capacitance misses 1 (28.75 fF). Open.
+* R14: insertion 4.560 ns and skew 1.153 ns; record c07 traces the loss
+  to two tap nets routed on met2 and met3 against met4 and met5 guides.
+  Open.
