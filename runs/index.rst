@@ -561,3 +561,13 @@ something.
      - 3 antenna nets (sign-off)
      -
      - :doc:`e07_leftover_fixes_four_rounds`
+   * - c08 tree-stage and trunk-route trials, on r07's placed database
+     - this row's commit (trial folder)
+     - tree stage; detailed route of the trunk nets alone
+     -
+     -
+     -
+     - 1,558 at global route
+     -
+     -
+     - :doc:`c08_trunk_route_trials`
