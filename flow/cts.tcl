@@ -312,24 +312,8 @@ proc hang_leaf {name driver_net sinks} {
     return $pins
 }
 
-# Find a place beside an SRAM clock pin, just outside the macro on the pin's edge
-proc beside_pin {iterm} {
-    set pin [$iterm getBBox]
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set gap [expr {10 * $::dbu}]
-    set edges [list \
-        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
-        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
-        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
-        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
-    return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
-}
-
 # Hang the groups below the taps
-# Each SRAM gets its own buffer beside its clock pin: in run r07 the buffers stood beside their tap, and their nets ran up
-# to about 1 mm on met2 and met3 (record c07). The registers of each group are split into clusters of at most 32,
+# Each SRAM gets its own buffer beside its tap. The registers of each group are split into clusters of at most 32,
 # and each cluster gets its own clone of the unit's gate, or a buffer in place of a gate where the registers are ungated.
 foreach tap $taps {
     lassign $tap tap_name tap_net tap_x tap_y
@@ -339,8 +323,7 @@ foreach tap $taps {
             set iterm [lindex $sink 0]
             if {[[[$iterm getInst] getMaster] isBlock]} {
                 set sram [string map {/ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-                lassign [beside_pin $iterm] x y
-                set sram_net [trunk_cell $buffer_master clock_$sram $x $y $tap_net]
+                set sram_net [trunk_cell $buffer_master clock_$sram $tap_x [expr {$tap_y + 20 * $dbu}] $tap_net]
                 $iterm disconnect
                 $iterm connect $sram_net
                 lappend balance_points [list clock_$sram A [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]

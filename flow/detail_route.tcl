@@ -16,10 +16,6 @@ set_propagated_clock [all_clocks]
 # router takes only the signal range: with met1 to met4 there it stopped on the trunks' met5 guides (DRT-0155).
 set_routing_layers -signal met1-met5 -clock met4-met5
 file mkdir $build/reports
-
-# Route the long clock trunk nets first, alone, on met3 to met5 (flow/trunk_route.tcl)
-source flow/trunk_route.tcl
-route_long_trunks 50.0 -output_drc $build/reports/5_2_trunk_drc.rpt -verbose 1
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/reports/5_2_maze.log \
     -drc_report_iter_step 5 -verbose 1
 
@@ -32,7 +28,6 @@ while {[check_antennas] && $round < 1} {
     detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
     incr round
 }
-trunk_layer_report
 check_antennas -report_file $build/reports/5_2_antennas.rpt
 
 # Save before extraction

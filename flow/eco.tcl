@@ -232,14 +232,9 @@ global_route -end_incremental -allow_congestion
 # e05) and with the wires round the named pin dropped as well (the fault moved to another flop). So every wire is
 # dropped, and the router routes the whole block again from the guides: the changed nets' guides from the incremental
 # global route above, the others' from the global route stage. Its layer range is the signal range.
-# The clock trunk nets keep their wires (flow/trunk_route.tcl), unless the repair changed one.
-source flow/trunk_route.tcl
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    if {[$net getSigType] eq "CLOCK" && ![dict exists $dirty [$net getName]]} {
         continue
     }
     set wire [$net getWire]
@@ -252,7 +247,6 @@ puts "eco: wires of $destroyed nets dropped for rerouting"
 set_routing_layers -signal met1-met5 -clock met4-met5
 file delete -force $build/reports/5_3_eco_drc_repair.rpt
 detailed_route -output_drc $build/reports/5_3_eco_drc_repair.rpt -verbose 1
-trunk_layer_report
 
 # Antenna rounds, in this process
 # The route is written first. Each round that completes writes the database again; a round whose route stops is

@@ -89,7 +89,7 @@ route: $(FLOW_BUILD)/5_2_route.odb
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/padding.tcl $(STAGE_DEPS)
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG)/5_1_global_route.log
 
-$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/trunk_route.tcl $(STAGE_DEPS)
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl $(STAGE_DEPS)
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG)/5_2_route.log
 
 # Repair on extracted parasitics
@@ -103,7 +103,7 @@ ECO_LAST_ROUNDS ?= 2
 
 # The route's extraction, the repair with its route and antenna rounds, and the result's extraction, each in a process
 # of its own.
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_antennas.tcl flow/antenna_rounds.tcl flow/trunk_route.tcl \
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_antennas.tcl flow/antenna_rounds.tcl \
                            flow/padding.tcl $(STAGE_DEPS)
 	ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco_antennas.odb ECO_TAG=first ECO_ROUNDS=0 \
 	    $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(LOG)/5_3_eco_antennas.log

@@ -7,9 +7,11 @@ two slowest tap nets, about 3.3 mm each, on met2 and met3 although their
 global-route guides were met4 and met5. Trial c08 tried two changes to the
 tree stage and six ways of routing the trunk nets. All were run on run
 r07's placed database (``3_5_detail_place.odb``, commit 9246114, whose
-inputs are unchanged) in a folder of their own, with the commit of this
-record's tree stage (``flow/cts.tcl``) and its global route. Figures
-before routing are the tree stage's estimates (clock wires as met4).
+inputs are unchanged) in a folder of their own, with commit b6861e4's
+tree stage (``flow/cts.tcl``) and its global route. The scripts of trials
+A1 to A6 were one-off OpenROAD scripts and are not committed (A2 stopped
+on a fault of its own script and is left out). Figures before routing are
+the tree stage's estimates (clock wires as met4).
 
 Tree stage
 ----------
@@ -34,7 +36,7 @@ Tree stage
    * - each SRAM clock buffer beside its SRAM's clock pin, 10 um outside
        the macro, instead of beside its tap
      - 3.979
-     - kept: the buffer's net into the SRAM pin is a signal net (it
+     - routed in trial t08 (below), then withdrawn with it: the buffer's net into the SRAM pin is a signal net (it
        drives a macro) and ran up to about 1 mm on met2 and met3 in r07;
        the tap net, which is routed first (below), now carries that
        distance
@@ -84,19 +86,40 @@ Disconnecting the ports of the set-aside nets stopped the router while it
 read them (signal 11 in ``processBTermsAboveTopLayer``), so ports stay
 connected; a net with only a port has nothing to route.
 
+Trial t08: the block routed so
+------------------------------
+
+Trial A5 was then made the detailed route stage (commit b6861e4,
+``flow/trunk_route.tcl``): the trunk nets of 50 um or more routed first
+and alone on met3 to met5, then every other net routed around them in a
+second call of the router, and the repair stage keeping the trunks'
+wires. Trial t08 ran it at 12 threads on the tree above (SRAM buffers
+beside their pins; balancing target 3.979 ns). The first call took
+about 3 minutes and ended with 0 violations (wire as in A5). The second
+call's pin access and track assignment matched run r07's (11,815 access
+points, 1,104,400 guides against 1,099,191), but its first pass reached
+10% of its work after 18 minutes and 20% after 38 minutes, against 36
+seconds for 10% in r07 at 8 threads, with no violation reported yet. At
+that rate the pass alone would have taken about three hours, so t08 was
+stopped there. Its cause was not found: the likeliest reading is that the
+164 mm of trunk wire on met3, which the global route had planned on met4
+and met5, takes met3 capacity that the signal nets' guides count on. The
+repair stage's full reroute would meet the same case.
+
 What follows
 ------------
 
-- Trial A5 is the flow's detailed route stage now
-  (``flow/trunk_route.tcl``, commit of this record): the trunk nets of 50
-  um or more are routed first and alone on met3 to met5, then every other
-  net is routed around them. Met3 has met4's resistance per micron in the
-  platform's model (met1 and met2 about 5.7 times that), so the long clock
-  wires no longer run on the resistive layers. Trial t08 routes the
-  block so and is recorded in ``runs/t08_trunk_route_run.rst``.
-- The trunk rule (met4 and met5 only) is not met by this: met3 carries
-  about 164 mm of the long trunks, and the 3,559 shorter trunk nets (most
-  of them the balancing chains' links between abutting ``clkbuf_2``
-  cells) route on met1 and met2 as before. Trials A3, A4 and A6 show that
-  the router cannot reach met4 from every trunk pin by via stacks alone
-  on this placement; the rule stays open.
+- Commit b6861e4's route stage is withdrawn (the flow is that of commit
+  71cbd36 again), and so is the SRAM buffer change, which no route has
+  judged. Both stay here as tried.
+- Still untried, in the order that the figures above suggest: a global
+  route that routes the long trunk nets on met3 to met5 itself, so that
+  the signals' guides allow for them, before the trunk-first detailed
+  route; and a tree whose balancing chains and leaf drivers are not
+  abutting ``clkbuf_2`` cells, so that every trunk pin can reach met4.
+- The trunk rule (met4 and met5 only) is not met by any trial here: met3
+  carries about 164 mm of the long trunks in A5, and the 3,559 shorter
+  trunk nets (most of them the balancing chains' links between abutting
+  ``clkbuf_2`` cells) were left to route on met1 and met2. Trials A3, A4
+  and A6 show that the router cannot reach met4 from every trunk pin by
+  via stacks alone on this placement.
