@@ -235,3 +235,15 @@ subset, not a full run), changes:
 * R14: insertion 4.560 ns and skew 1.153 ns; record c07 traces the loss
   to two tap nets routed on met2 and met3 against met4 and met5 guides.
   Open.
+
+Trials c08 and t08 (record c08, on r07's placed database), change:
+
+* R14: routing the trunk nets alone still put most of their wire on met1
+  and met2 (110 and 116 mm of 368 mm); routed alone on met3 to met5 the
+  long ones (50 um or more) cleared to 0 violations, on met4 and met5
+  only they did not converge. Trial t08 made the met3-to-met5 trunk route
+  the flow's route stage, but its second call, which routes the other
+  nets around the trunks, ran about 30 times slower than r07's route and
+  was stopped; the stage is withdrawn. No trial routed every trunk pin
+  to met4 by via stacks alone on this placement, so the clock-trunk rule
+  stays open as well. Open.

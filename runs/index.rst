@@ -561,9 +561,9 @@ something.
      - 3 antenna nets (sign-off)
      -
      - :doc:`e07_leftover_fixes_four_rounds`
-   * - c08 tree-stage and trunk-route trials, on r07's placed database
-     - this row's commit (trial folder)
-     - tree stage; detailed route of the trunk nets alone
+   * - c08 tree-stage and trunk-route trials, and trial t08 (trunk-first route stage), on r07's placed database
+     - b6861e4 (trial folders)
+     - tree stage; detailed route of the trunk nets alone; t08 stopped in its second route call
      -
      -
      -
