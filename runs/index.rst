@@ -571,3 +571,13 @@ something.
      -
      -
      - :doc:`c08_trunk_route_trials`
+   * - r08 full sign-off of the repair stage of 705bbc7 (stages to the detailed route from r07)
+     - b540fa8
+     - sign-off, views
+     - +0.102 (sign-off)
+     - 0
+     - +0.072 (ff)
+     - 1,401 at global route (r07's)
+     - 0 markers; 3 antenna nets
+     - 123,896 cells after synthesis; die 7,732,048 um2
+     - :doc:`r08_repair_stage_run`
