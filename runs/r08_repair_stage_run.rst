@@ -91,6 +91,11 @@ The project's own checks (``build/reports`` of the run):
   shapes (776 exempt at macro pin edges) pass.
 * ``scripts/check_size.tcl``, the scan shift simulation and the
   four-state reset run on the final netlist: pass.
+* ``make views`` and ``make views-check``: the abstract check passes
+  (164 of 164 reserved tracks open, 0 shapes uncovered, 0 pin faults) and each corner's Liberty model is within 10 ps
+  of the block's own timing (0 of 237 figures off at ss, tt and ff). The
+  views' manifest names the commit ``v1.0-6-gb540fa8-dirty``: the only
+  change in the clone was ``runs/signoff.csv``, which ``--record`` writes.
 
 What it settles
 ---------------
