@@ -436,6 +436,18 @@ It tracks the best and the runner-up: a score greater than the best makes
 the old best the runner-up; otherwise a score greater than the runner-up
 replaces it. Ties keep the earlier candidate.
 
+A row reads at least ``(LANES + 1) / 2`` words (one for the pre-read of
+the 12-lane carry mode), so the enables of those words are constants, and
+the P macros' read enables, row and constant address bits come from one
+register each or from wires, as do the profile unit's P write enables.
+Until the second change after the RTL freeze at f569f36, these were
+registers: constant ones, or copies in one bus that Yosys merged even
+with flip-flops kept apart, and the sign-off ``rtl`` check of runs r07
+and r08 found no partner for 15 of them (``u_search.a_enable[0]`` to
+``[4]``, bits 0 and 8 of ``search_p_p1_addr``, bit 1 of the P enables).
+``scripts/request_register_equiv.sh`` proves both units equal to those of
+the RTL freeze in every cycle after the first.
+
 Decision
 --------
 

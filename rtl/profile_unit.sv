@@ -101,6 +101,7 @@ module profile_unit #(
   logic [127:0]     row_bits;
   logic             row_complete;
   logic             write_second;
+  logic             p_write;
   logic             write_last;
   logic [5:0]       write_row;
 
@@ -219,6 +220,10 @@ module profile_unit #(
       w_p1_addr[m] <= {issue_word[9], 1'b0, issue_word[8:2]};
     end
   end
+
+  // One register enables the write on both P macros
+  assign p_p0_en    = {2{p_write}};
+  assign p_p0_we    = {2{p_write}};
 
   assign w_p0_en    = '0;
   assign w_p0_we    = '0;
@@ -413,14 +418,12 @@ module profile_unit #(
   // Write each row to P0 and P1 in two cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p_p0_en      <= '0;
-      p_p0_we      <= '0;
+      p_write      <= 1'b0;
       write_second <= 1'b0;
       write_last   <= 1'b0;
       done         <= 1'b0;
     end else begin
-      p_p0_en      <= {2{row_complete || write_second}};
-      p_p0_we      <= {2{row_complete || write_second}};
+      p_write      <= row_complete || write_second;
       write_second <= row_complete;
       write_last   <= write_second && write_row == 6'(ROWS - 1);
       done         <= write_last;

@@ -33,6 +33,9 @@ module search_engine #(
   localparam int ROWS = (576 + LANES - 1) / LANES;
   localparam int GROUPS = (LANES + 3) / 4;
   localparam int WORDS = 6;
+  // Words that every read enables: a row reads at least (LANES + 1) / 2 words, and the pre-read of the 12-lane carry
+  // mode one. Their enables are constants, not registers, so that the netlist and the RTL have the same registers.
+  localparam int FIXED_WORDS = (LANES == 12) ? 1 : (LANES + 1) / 2;
 
   // Sequencer state
   logic        issuing;
@@ -70,6 +73,8 @@ module search_engine #(
   logic [3:0]            b_last;
   logic [3:0]            b_lag_odd;
   logic [3:0][WORDS-1:0][2:0] b_select;
+  logic                  p_read;
+  logic [5:0]            p_row;
 
   // Crossbar
   logic [WORDS-1:0][31:0] word_data;
@@ -175,10 +180,21 @@ module search_engine #(
     a_lag_odd <= row_lag[0];
     a_row     <= row;
     for (int k = 0; k < WORDS; k++) begin
-      a_word[k]   <= word_base + 10'(k);
-      a_enable[k] <= 3'(k) < word_count;
+      a_word[k] <= word_base + 10'(k);
     end
   end
+
+  generate
+    for (genvar k = 0; k < WORDS; k++) begin : g_enable
+      if (k < FIXED_WORDS) begin : g_fixed
+        assign a_enable[k] = 1'b1;
+      end else begin : g_counted
+        always_ff @(posedge clk) begin
+          a_enable[k] <= 3'(k) < word_count;
+        end
+      end
+    end
+  endgenerate
 
   // Map words to macros and ports
   // Word j is at W address j below 512 and 512 + j above, so its row is {j[9], 0, j[8:2]}.
@@ -203,8 +219,7 @@ module search_engine #(
     if (!rst_n) begin
       w_p0_en <= '0;
       w_p1_en <= '0;
-      p_p0_en <= '0;
-      p_p1_en <= '0;
+      p_read  <= 1'b0;
     end else begin
       for (int m = 0; m < 4; m++) begin
         w_p0_en[m] <= 1'b0;
@@ -219,8 +234,7 @@ module search_engine #(
           end
         end
       end
-      p_p0_en <= {2{a_row_valid}};
-      p_p1_en <= {2{a_row_valid}};
+      p_read <= a_row_valid;
     end
   end
 
@@ -238,10 +252,17 @@ module search_engine #(
         end
       end
     end
-    for (int macro = 0; macro < 2; macro++) begin
-      p_p0_addr[macro] <= {1'b0, a_row, 1'b0};
-      p_p1_addr[macro] <= {1'b0, a_row, 1'b1};
-    end
+    p_row <= a_row;
+  end
+
+  // Both P macros read the row's two words, the even one on port 0 and the odd one on port 1. One register holds the
+  // row and one the read for all four ports, and the constant address bits are wires, so that the netlist and the RTL
+  // have the same registers.
+  for (genvar macro = 0; macro < 2; macro++) begin : g_p_request
+    assign p_p0_en[macro]   = p_read;
+    assign p_p1_en[macro]   = p_read;
+    assign p_p0_addr[macro] = {1'b0, p_row, 1'b0};
+    assign p_p1_addr[macro] = {1'b0, p_row, 1'b1};
   end
 
   // Search only reads
