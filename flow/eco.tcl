@@ -70,21 +70,13 @@ global_route -start_incremental -allow_congestion
 # A trial at 600 um on r03 left setup at -0.776 ns after repair_design against -0.292 before it, with the warning
 # that 600 um is shorter than the buffers' best spacing of about 3 mm (RSZ-0065); the part of that due to the shorter
 # wires alone was not measured. The last antenna round of the trial brought the antenna nets to 18.
-# Trial e02 ended with 600 slew misses at ss, the worst at the last antenna round's diodes (3.257 ns), but margins of
+# Trial e02 ended with 600 slew misses at ss, the worst at the last antenna round's diodes (3.257 ns), and margins of
 # 50% for slew and 30% for capacitance stopped repair_design with a segmentation fault at its start on run r06's
-# route, so the margins stay at 15%.
-repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 1000
-# The platform's extraction read run r02's worst setup 0.21 ns better than sign-off's at ss, hence the margin.
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
-# Hold in both modes: the test controls are set free as in the flow SDC, so that shift paths (flop to flop through
-# SCD) are timed for hold as well.
-unset_case_analysis [get_ports scan_enable]
-unset_case_analysis [get_ports test_mode]
-set_input_delay {*}[at_mean_arrival core_clk] -max 5.0 [get_ports {scan_enable test_mode}]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_enable test_mode}]
-# The margin is 0.1 ns: trial e03's three antenna rounds after run r05's repair took hold from +0.022 to -0.040 ns at
-# ff, and the rounds still follow the repair here.
-repair_timing -hold -hold_margin 0.1
+# route. Run r08, at 15% each, still had 254 slew misses at ss at diodes of the rounds after the repair, most within
+# 0.05 ns of the limit. Trial e08 ran this repair on r08's extracted route at 15/15, 25/25 and 40/30% (runs/
+# e08_repair_margins.rst): it completed at each, with 337, 329 and 317 slew and 6, 0 and 0 capacitance misses left
+# on the flow's extraction. The margins are 40% and 30%, so that the later diodes find room under the limit.
+repair_design -slew_margin 40 -cap_margin 30 -max_wire_length 1000
 
 # Pins that repair_design leaves over their limits
 # Run r07's worst slew miss (5.672 ns at ss) was a net that repair_design leaves alone, an o21ai_0 driving 560 um of
@@ -158,10 +150,68 @@ proc leftover_fixes {} {
             }
         }
     }
-    puts "eco: leftover misses: $resized drivers set to their strongest cell, $buffered SRAM outputs buffered"
+    # SRAM outputs near their limit
+    # Sign-off's extraction read run r08's u_capture/u_c2/u_macro/dout1[24] at 28.75 fF where the flow's extraction
+    # read 27.7 fF before the repair and less after it, against the macro's 27.56 fF (max_capacitance of the dout
+    # buses in both SRAM Liberty views). So every SRAM output above 90% of that limit on the flow's extraction gets a
+    # buffer at its pin as well.
+    set limit 0.02756
+    set near 0
+    set scratch $::build/reports/5_3_eco_sram_net.txt
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set db_net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $db_net eq "NULL"} {
+                continue
+            }
+            set net [get_nets -quiet [string map {\\ {}} [$db_net getName]]]
+            if {$net eq ""} {
+                error "eco: no timing net for [$db_net getName]"
+            }
+            if {[dict exists $seen [get_full_name $net]]} {
+                continue
+            }
+            report_net -digits 5 [get_full_name $net] > $scratch
+            set channel [open $scratch]
+            set text [read $channel]
+            close $channel
+            if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+                error "eco: no capacitance in the report of [get_full_name $net]"
+            }
+            set cap [expr {$high eq "" ? $low : $high}]
+            if {$cap <= 0.9 * $limit} {
+                continue
+            }
+            dict set seen [get_full_name $net] 1
+            set box [$iterm getBBox]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net \
+                -location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]] \
+                -buffer_name eco_read_buffer_$buffered -net_name eco_read_net_$buffered
+            incr buffered
+            incr near
+        }
+    }
+    puts "eco: leftover misses: $resized drivers set to their strongest cell, $buffered SRAM outputs buffered\
+        ($near of them under the limit but above 90% of it)"
 }
 set dbu [$block getDbUnitsPerMicron]
 leftover_fixes
+
+# The platform's extraction read run r02's worst setup 0.21 ns better than sign-off's at ss, hence the margin.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
+# Hold in both modes: the test controls are set free as in the flow SDC, so that shift paths (flop to flop through
+# SCD) are timed for hold as well.
+unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports test_mode]
+set_input_delay {*}[at_mean_arrival core_clk] -max 5.0 [get_ports {scan_enable test_mode}]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_enable test_mode}]
+# The margin is 0.1 ns: trial e03's three antenna rounds after run r05's repair took hold from +0.022 to -0.040 ns at
+# ff, and the rounds still follow the repair here.
+repair_timing -hold -hold_margin 0.1
+
 
 # Legalize the new and resized cells and the antenna diodes only
 # Unchanged placed cells are locked for the legalizer and set free again after it; the tree's cells are fixed already.

@@ -37,12 +37,16 @@ proc report_stage {tag} {
 # and in trial e05, so the main rounds run in flow/eco.tcl, in the process of its route. In trial e07 two rounds here,
 # after the repair's two, completed and took the nets over the rule from 22 to 3. The Makefile runs this step again
 # without rounds if they stop.
+# Each completed round is written to 5_3_eco_rounds.odb, which the Makefile extracts in place of the repair's route
+# when a later round stops.
 source flow/antenna_rounds.tcl
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
 set round 0
+file delete -force $build/5_3_eco_rounds.odb
 while {$round < $rounds && [check_antennas]} {
     antenna_round $build/reports/5_3_eco_drc_$tag.rpt
     incr round
+    write_db $build/5_3_eco_rounds.odb
 }
 puts "eco: $round antenna rounds"
 check_antennas -report_file $build/reports/5_3_eco_antennas_$tag.rpt

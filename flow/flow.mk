@@ -97,9 +97,10 @@ eco: $(FLOW_BUILD)/5_3_eco.odb
 
 # Antenna rounds: in the repair's routing process, and in the process that extracts the result. Trial e07 on run r07's
 # route took the nets over the rule from 296 to 78 and 22 in the first two, and to 7 and 3 in the other two, each
-# round's route in a new process completing; a round that stops there leaves the repair's route to be extracted.
+# round's route in a new process completing; a round that stops there leaves the repair's route to be extracted. Run
+# r08 ended with 3 nets after the same four rounds, so the extraction step has a third.
 ECO_ROUNDS ?= 2
-ECO_LAST_ROUNDS ?= 2
+ECO_LAST_ROUNDS ?= 3
 
 # The route's extraction, the repair with its route and antenna rounds, and the result's extraction, each in a process
 # of its own.
@@ -110,8 +111,9 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_ant
 	ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG)/5_3_eco.log
 	ECO_INPUT=5_3_eco_route.odb ECO_OUTPUT=5_3_eco.odb ECO_TAG=last ECO_ROUNDS=$(ECO_LAST_ROUNDS) \
 	    $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(LOG)/5_3_eco_last.log || \
-	{ echo "eco: the last antenna rounds stopped; extracting the repair route without them" | tee -a $(LOG)/5_3_eco_last.log; \
-	  ECO_INPUT=5_3_eco_route.odb ECO_OUTPUT=5_3_eco.odb ECO_TAG=last ECO_ROUNDS=0 \
+	{ input=5_3_eco_route.odb; test -f $(FLOW_BUILD)/5_3_eco_rounds.odb && input=5_3_eco_rounds.odb; \
+	  echo "eco: the last antenna rounds stopped; extracting $$input without further rounds" | tee -a $(LOG)/5_3_eco_last.log; \
+	  ECO_INPUT=$$input ECO_OUTPUT=5_3_eco.odb ECO_TAG=last ECO_ROUNDS=0 \
 	      $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(LOG)/5_3_eco_last_retry.log; }
 
 # Fill and final views

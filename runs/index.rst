@@ -581,3 +581,13 @@ something.
      - 0 markers; 3 antenna nets
      - 123,896 cells after synthesis; die 7,732,048 um2
      - :doc:`r08_repair_stage_run`
+   * - e08 repair margins and SRAM outputs near their limit, on r08's extracted route
+     - 800fcce (r08's databases read only)
+     - repair only (no route)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`e08_repair_margins`
