@@ -52,9 +52,11 @@ Bench runs
 Mutants that no input reaches
 -----------------------------
 
-The mutant check passes its bars (27 of 30 and 17 of 20 at the default
-seed, ``make bench-check`` at commit 5477570). These survivors remain, because no legal input at the ports can
-show them:
+The mutant check passes its bars (26 of 30 and 16 of 20 at the default
+seed, ``make bench-check`` at commit 800fcce; 27 of 30 and 17 of 20 at
+commit 5477570, before the change of the search engine's request
+registers, which changed the draw). These survivors remain, because no
+legal input at the ports can show them:
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +73,21 @@ show them:
    * - W0 port-0 enable stuck at 1, W1 port-1 read pending stuck at 1
      - They add reads, or capture the same word again, but never change the
        data used.
+   * - bit 5 of a W port-1 address inverted while the word is routed to
+       port 0 (``search_engine.sv``, the ``word_port`` select)
+     - The value that the select keeps is the port-1 address before any
+       word of that macro has been seen, since a word goes to port 1 only
+       after an earlier word of the same macro. A later word of the macro
+       overwrites it, and with none the macro's port-1 enable stays low,
+       so the changed address is never read.
+   * - search lane 1 accumulating in every cycle (its ``accumulate`` input
+       stuck at 1)
+     - A candidate's rows come in consecutive cycles, and its first row
+       reloads the accumulator, so the sums taken at the last row are
+       unchanged; the extra additions between candidates and after the
+       search are overwritten. At commit 5477570 the check proved this
+       mutant equivalent; at 800fcce it did not, and counts it as a
+       survivor.
    * - decision clock gate test pin inverted
      - Every register of ``decision_unit`` holds by its own enable, so a
        free-running clock changes no output.
@@ -83,8 +100,9 @@ show them:
        released in cycle 2 instead of 1, so the C-A sum restarts on the
        same sample.
 
-The check proves the lane accumulator mutant (one accumulator loading in
-every cycle) equivalent and draws another in its place. The status send
+At commit 5477570 the check proved the lane accumulator mutant (one
+accumulator loading in every cycle) equivalent and drew another in its
+place; at 800fcce it did not (table above). The status send
 request in acquisition (``status_send`` after ``ACQUIRE`` in
 ``detector_control.sv``), inverted, sends a status set in every cycle of
 acquisition idle, which shows only as counters that change with no status
