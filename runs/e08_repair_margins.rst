@@ -48,8 +48,9 @@ Results
      - 317
      - 0
    * - 50%, 30%
-     - had not finished after 12 minutes (the others took about 3) when
-       the margins were chosen
+     - stopped without a message in its first iteration, after more than
+       20 minutes (the others took about 3); its exit status was not kept,
+       so whether it crashed as in r06 is not known
      -
      -
 
