@@ -591,3 +591,13 @@ something.
      -
      -
      - :doc:`e08_repair_margins`
+   * - r09 full run from a clean checkout (rtl change, repair margins, SRAM outputs near their limit)
+     - a61dbce
+     - sign-off, views
+     - -0.105 (sign-off, one endpoint)
+     - -0.105
+     - -0.020 (ff, two endpoints)
+     - 1,746 at global route
+     - 0 markers; 14 antenna nets
+     - 1,249,043 (sign-off); 123,750 cells after synthesis
+     - :doc:`r09_clean_checkout_run`
