@@ -112,6 +112,13 @@ The project's own checks (``build/reports`` of the run):
   8,830 wire segments off met4 and met5 on 3,476 trunk nets (FAIL);
   padding 0 occupied gaps beside 16,363 cells and reserved met4 tracks 0
   shapes (781 exempt at macro pin edges) pass.
+* ``make views`` (03:33 to 03:37) and ``make views-check`` (to 03:41):
+  the abstract check passes (164 of 164 reserved tracks open, 0 of
+  4,784,442 shapes uncovered, 0 pin faults in 176 pins) and each corner's
+  Liberty model is within 10 ps of the block's own timing (0 of 237
+  figures off at ss, tt and ff). The views' manifest names the commit
+  ``v1.0-14-g5c6d11b-dirty``: the only change in the clone was
+  ``runs/signoff.csv``, which ``--record`` writes.
 * ``scripts/check_size.tcl`` (starting utilization 45.12%), the scan
   shift simulation (9 chains, 11,336 flops) and the four-state reset run
   on the final netlist: pass.
