@@ -144,3 +144,8 @@ What it settles
   tree: one setup endpoint by 0.105 ns and two hold endpoints by
   0.020 ns. Both are for a scripted repair on the routed database of this
   run, which was not run in this session.
+
+After the run, the pending file lost its capacitance row and got rows
+for the setup and hold misses; ``signoff run --only slack,electrical
+-j 6`` on r09's build folder with that file (own output folder) gives
+both checks OPEN, with the same figures.
