@@ -99,8 +99,10 @@ eco: $(FLOW_BUILD)/5_3_eco.odb
 # route took the nets over the rule from 296 to 78 and 22 in the first two, and to 7 and 3 in the other two, each
 # round's route in a new process completing; a round that stops there leaves the repair's route to be extracted. Run
 # r08 ended with 3 nets after the same four rounds, so the extraction step has a third.
+# Run r09's extraction step stopped its first round with DRT-1231, and the closure stage below now runs the last rounds
+# in its routing process, so the extraction step has none.
 ECO_ROUNDS ?= 2
-ECO_LAST_ROUNDS ?= 3
+ECO_LAST_ROUNDS ?= 0
 
 # The route's extraction, the repair with its route and antenna rounds, and the result's extraction, each in a process
 # of its own.
@@ -116,12 +118,28 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_ant
 	  ECO_INPUT=$$input ECO_OUTPUT=5_3_eco.odb ECO_TAG=last ECO_ROUNDS=0 \
 	      $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(LOG)/5_3_eco_last_retry.log; }
 
+# Closure on the kit's extraction at each corner
+# The repair stage's result is extracted with the kit's max, nominal and min rules, each in a process of its own and
+# side by side at 4 threads, and flow/closure.tcl repairs on them, routes the changes and runs the antenna rounds.
+CLOSURE_ROUNDS ?= 3
+.PHONY: closure
+closure: $(FLOW_BUILD)/5_4_closure.odb
+
+$(FLOW_BUILD)/5_4_closure.odb: $(FLOW_BUILD)/5_3_eco.odb flow/closure.tcl flow/closure_extract.tcl flow/antenna_rounds.tcl \
+                               flow/padding.tcl $(STAGE_DEPS)
+	pids=; for rules in max nom min; do \
+	    CLOSURE_INPUT=5_3_eco.odb CLOSURE_RULES=$$rules openroad -no_splash -no_init -exit -threads 4 \
+	        flow/closure_extract.tcl > $(LOG)/5_4_extract_$$rules.log 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
+	for rules in max nom min; do grep -q "^closure: extracted" $(LOG)/5_4_extract_$$rules.log; done
+	CLOSURE_ROUNDS=$(CLOSURE_ROUNDS) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(LOG)/5_4_closure.log
+
 # Fill and final views
 FINAL_VIEWS = $(addprefix $(FLOW_BUILD)/6_final,.odb .def .v _power.v .sdc .spef)
 
 finish: $(FINAL_VIEWS)
 
-$(FINAL_VIEWS) &: $(FLOW_BUILD)/5_3_eco.odb flow/finish.tcl $(STAGE_DEPS)
+$(FINAL_VIEWS) &: $(FLOW_BUILD)/5_4_closure.odb flow/finish.tcl $(STAGE_DEPS)
 	mkdir -p $(LOG)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG)/6_finish.log
 

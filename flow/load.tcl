@@ -6,14 +6,23 @@ set platform $::env(FLOW_HOME)/platforms/sky130hd
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
-# Read timing views at both corners
-# The SRAMs have only a typical view; the SDC derates it.
-define_corners slow fast
+# Read timing views at both corners, and at the typical one where a stage sets stage_typical
+# The SRAMs have only a typical view; the SDC derates it. The closure stage judges the clock pins' slew at the typical
+# corner, where the requirements set its limit.
+if {[info exists stage_typical]} {
+    define_corners slow fast typical
+    read_liberty -corner typical $kit_lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+} else {
+    define_corners slow fast
+}
 read_liberty -corner slow $kit_lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner fast $kit_lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 foreach master $sram_masters {
     read_liberty -corner slow build/platform/lib/${master}_TT_1p8V_25C.lib
     read_liberty -corner fast build/platform/lib/${master}_TT_1p8V_25C.lib
+    if {[info exists stage_typical]} {
+        read_liberty -corner typical build/platform/lib/${master}_TT_1p8V_25C.lib
+    }
 }
 
 # Read the previous stage, or the netlist
