@@ -192,8 +192,9 @@ report_stage signal
 
 # 2. Clock nets over the aims
 # A net is split into groups of at most clock_group loads by location (k-means on the loads' places), each group
-# driven by a clkbuf_16 at its centre. The antenna diodes on the net are removed first: they sit on the old wire, and
-# the antenna rounds below put new ones where the new wires need them.
+# driven by a clkbuf_16 at its centre. The net's antenna diodes stay, each with the group nearest to it. The second
+# trial of this stage removed them (odb::dbInst_destroy) after the incremental global route had begun, and the first
+# antenna round then stopped with a segmentation fault in repair_antennas (dbInst::getBBox from setDiodeLoc).
 set clock_group 12
 set clock_nets [dict create]
 foreach pin_name [pins_over slow $slew_aim_slow 0] {
@@ -254,7 +255,6 @@ proc kmeans {points k} {
 }
 
 set split 0
-set diodes_removed 0
 dict for {net_name corner} $clock_nets {
     set db_net [$block findNet $net_name]
     set points {}
@@ -264,17 +264,17 @@ dict for {net_name corner} $clock_nets {
             continue
         }
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-            lappend diodes $inst
-            continue
-        }
         set box [$iterm getBBox]
-        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
             [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+            lappend diodes $point
+        } else {
+            lappend points $point
+        }
     }
-    foreach inst $diodes {
-        odb::dbInst_destroy $inst
-        incr diodes_removed
+    if {[llength $points] == 0} {
+        continue
     }
     set k [expr {([llength $points] + $clock_group - 1) / $clock_group}]
     if {$k < 2} {
@@ -298,6 +298,24 @@ dict for {net_name corner} $clock_nets {
             set centres [list [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]
         }
     }
+    # Each antenna diode goes with the group whose centre is nearest: it sits beside the gate that it guards.
+    foreach point $diodes {
+        lassign $point x y
+        set best 0
+        set best_distance Inf
+        for {set i 0} {$i < $k} {incr i} {
+            if {[llength [lindex $groups $i]] == 0} {
+                continue
+            }
+            lassign [lindex $centres $i] cx cy
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$distance < $best_distance} {
+                set best $i
+                set best_distance $distance
+            }
+        }
+        lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
     set sta_net [get_nets [string map {\\ {}} $net_name]]
     for {set i 0} {$i < $k} {incr i} {
         set group [lindex $groups $i]
@@ -309,9 +327,9 @@ dict for {net_name corner} $clock_nets {
             -location [lindex $centres $i] -buffer_name closure_clock_split_$split -net_name closure_clock_net_$split
         incr split
     }
-    puts "closure: $net_name ($corner) split into $k groups of [llength $points] loads"
+    puts "closure: $net_name ($corner) split into $k groups of [llength $points] loads and [llength $diodes] diodes"
 }
-puts "closure: $split clock buffers inserted, $diodes_removed diodes removed"
+puts "closure: $split clock buffers inserted"
 report_stage split
 
 # 3. Setup and hold
