@@ -601,3 +601,13 @@ something.
      - 0 markers; 14 antenna nets
      - 1,249,043 (sign-off); 123,750 cells after synthesis
      - :doc:`r09_clean_checkout_run`
+   * - f10 closure stage on r09's repair result (kit extraction per corner, clock nets split, reroute, three antenna rounds), full sign-off
+     - 79a7284
+     - sign-off
+     - -0.301 (sign-off, 8 endpoints)
+     - -1.089
+     - -0.065 (ff, 18 endpoints)
+     - 1,746 at global route (r09's)
+     - 0 markers; 0 antenna nets
+     - 1,258,840 (sign-off)
+     - :doc:`f10_closure_stage`
