@@ -106,7 +106,8 @@ Sign-off of t4
 ``make finish gds`` and ``make signoff-only SIGNOFF_JOBS=12`` in the
 trial folder, updated to commit 79a7284, 08:09 to about 09:30. Excerpt:
 ``runs/f10_signoff_excerpt.txt``; rules: ``runs/f10_compliance.txt``;
-figures: ``runs/signoff.csv`` (``--record``).
+figures: ``runs/signoff.csv`` (``--record``); clock report:
+``runs/f10_clock_report.txt``.
 
 SIGNOFF FAIL with 24 checks passing; failed: antenna (only because its
 pending row now holds nothing; the row is removed) and clocks; open:
@@ -136,6 +137,9 @@ slack and electrical.
    * - core clock port skew at ss
      - pass
      - 0.536 ns against 0.5, 16 of 247 port registers
+   * - clock insertion and skew at ss (``scripts/clock_report.tcl``)
+     - 4.601 ns, 1.074 ns
+     - 5.419 ns, 1.425 ns
    * - clock-trunk rule
      - 8,830 segments
      - 8,723 segments
@@ -151,8 +155,11 @@ What it shows
 * Splitting the clock nets took the slew misses at tt to zero and those
   at ss from 634 to 359, and the clock-pin slew at tt from 452 to 328 ps.
   The split also reached the trunk's root and column nets (their slew was
-  over the 0.55 ns aim), which moved the arrival at the port registers
-  apart: the port-skew check, which passed in r09, now fails.
+  over the 0.55 ns aim). There a ``clkbuf_16`` drives the next trunk
+  level's 850 um or so of met5 and takes up to 0.9 ns
+  (``closure_clock_split_5014706``, ``runs/f10_clock_report.txt``), so
+  the latest sink moved from 4.601 to 5.419 ns and the skew from 1.074 to
+  1.425 ns, and the port-skew check, which passed in r09, now fails.
 * Setup and hold were met in the stage's log before its route (+0.072
   and +0.050 ns), on the kit's extraction for the routed nets but the
   placement estimate for every net that the stage made or changed,
