@@ -4,8 +4,8 @@
 # repair stage timed the platform's single extraction, and its last antenna rounds, in a process of their own, stopped
 # with DRT-1231. This stage reads the kit's max, nominal and min extraction of that result, one for each corner
 # (flow/closure_extract.tcl), and on it:
-#   1. splits the clock nets whose slew breaks the limit: 530 of r09's 634 slew misses at ss sat on ten trunk tap
-#      nets, each a clkinv_16 driving 46 to 86 delay buffers, gate clones and diodes spread over up to 1.4 by 1.0 mm,
+#   1. splits the clock nets whose slew breaks the limit, except those that drive the trunk's own cells: 530 of r09's
+#      634 slew misses at ss sat on ten trunk tap nets, each a clkinv_16 driving 46 to 86 delay buffers, gate clones and diodes spread over up to 1.4 by 1.0 mm,
 #      and the clock pins over 150 ps at tt (152 in r09) on their leaf nets;
 #   2. repairs the signal nets' slew and capacitance, then setup at ss and hold at ff, with small margins, since the
 #      parasitics are now those of the kit's rules;
@@ -254,9 +254,27 @@ proc kmeans {points k} {
     return [list $centres $groups]
 }
 
+# A net that drives the trunk's own inverters (trunk_*: the pin, root, column and tap levels; not the gate clones at
+# the taps, which are sdlclkp cells) is not split. In trial f10 a clkbuf_16 split on the root and column nets drove the
+# next level's 850 um or so of met5 in up to 0.9 ns, and took the latest sink from 4.601 to 5.419 ns and the port
+# registers' skew over its limit.
 set split 0
+set trunk_skipped 0
 dict for {net_name corner} $clock_nets {
     set db_net [$block findNet $net_name]
+    set drives_trunk 0
+    foreach iterm [$db_net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match trunk_* [$inst getName]] &&
+            [string match *clkinv* [[$inst getMaster] getName]]} {
+            set drives_trunk 1
+        }
+    }
+    if {$drives_trunk} {
+        puts "closure: $net_name ($corner) drives the trunk; not split"
+        incr trunk_skipped
+        continue
+    }
     set points {}
     set diodes {}
     foreach iterm [$db_net getITerms] {
@@ -329,7 +347,7 @@ dict for {net_name corner} $clock_nets {
     }
     puts "closure: $net_name ($corner) split into $k groups of [llength $points] loads and [llength $diodes] diodes"
 }
-puts "closure: $split clock buffers inserted"
+puts "closure: $split clock buffers inserted, $trunk_skipped trunk nets left alone"
 report_stage split
 
 # 3. Setup and hold
