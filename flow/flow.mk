@@ -134,12 +134,27 @@ $(FLOW_BUILD)/5_4_closure.odb: $(FLOW_BUILD)/5_3_eco.odb flow/closure.tcl flow/c
 	for rules in max nom min; do grep -q "^closure: extracted" $(LOG)/5_4_extract_$$rules.log; done
 	CLOSURE_ROUNDS=$(CLOSURE_ROUNDS) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(LOG)/5_4_closure.log
 
+# Timing repair on the closure stage's routed result
+# The closure stage repairs before its route; this step repairs on the kit's extraction of that route (setup by sizing
+# and pin swaps, hold by buffers) and routes the changed nets in its own process.
+.PHONY: timing-eco
+timing-eco: $(FLOW_BUILD)/5_5_timing.odb
+
+$(FLOW_BUILD)/5_5_timing.odb: $(FLOW_BUILD)/5_4_closure.odb flow/timing_eco.tcl flow/closure_extract.tcl flow/padding.tcl \
+                              $(STAGE_DEPS)
+	pids=; for rules in max nom min; do \
+	    CLOSURE_INPUT=5_4_closure.odb CLOSURE_RULES=$$rules openroad -no_splash -no_init -exit -threads 4 \
+	        flow/closure_extract.tcl > $(LOG)/5_5_extract_$$rules.log 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
+	for rules in max nom min; do grep -q "^closure: extracted" $(LOG)/5_5_extract_$$rules.log; done
+	ECO_INPUT=5_4_closure.odb ECO_OUTPUT=5_5_timing.odb $(OPENROAD) flow/timing_eco.tcl 2>&1 | tee $(LOG)/5_5_timing_eco.log
+
 # Fill and final views
 FINAL_VIEWS = $(addprefix $(FLOW_BUILD)/6_final,.odb .def .v _power.v .sdc .spef)
 
 finish: $(FINAL_VIEWS)
 
-$(FINAL_VIEWS) &: $(FLOW_BUILD)/5_4_closure.odb flow/finish.tcl $(STAGE_DEPS)
+$(FINAL_VIEWS) &: $(FLOW_BUILD)/5_5_timing.odb flow/finish.tcl $(STAGE_DEPS)
 	mkdir -p $(LOG)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG)/6_finish.log
 

@@ -1,0 +1,105 @@
+# Timing ECO on the closure stage's routed result
+# Trial f10 met setup and hold in the closure stage's log before its route and missed them at sign-off after it
+# (-0.301 ns setup, -0.065 ns hold at ff, all in u_transform/u_rotator_q). This step repairs on the kit's extraction of
+# the routed result itself (flow/closure_extract.tcl with CLOSURE_INPUT=5_4_closure.odb): setup by sizing and pin swaps
+# only, hold with buffers, legalizes the changed cells with every other cell locked and routes the changed nets in this
+# process. Should the route stop with DRT-1231, the named pin's net loses its wires and the route runs again.
+# Trial f11 on f10's result: the kit's extraction read -0.306 ns setup and -0.069 ns hold (sign-off: -0.301 and
+# -0.065); 15 cells sized up, 3 pin swaps and 6 hold buffers gave +0.096 and +0.030 ns before the route, and the route
+# of the 43 changed cells came to 0 violations in about 3 minutes, with no DRT-1231 and no antenna miss. The whole step
+# took 10 minutes at 12 threads.
+
+set stage_input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set stage_sdc flow/sdc/bootstrap_detector_func.sdc
+set stage_typical 1
+source flow/load.tcl
+set ::rule_padding_only 1
+source flow/padding.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $stage_sdc
+set_propagated_clock [all_clocks]
+file mkdir $build/reports
+estimate_parasitics -placement
+set spef_base [file rootname $stage_input]
+read_spef -corner slow $build/${spef_base}_max.spef
+read_spef -corner typical $build/${spef_base}_nom.spef
+read_spef -corner fast $build/${spef_base}_min.spef
+
+proc report_stage {tag} {
+    puts "timing_eco: $tag"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    puts "timing_eco: $tag slew violations [sta::max_slew_violation_count], capacitance violations\
+        [sta::max_capacitance_violation_count]"
+}
+report_stage before
+
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+set_routing_layers -signal met1-met4 -clock met4-met5
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports test_mode]
+set_input_delay {*}[at_mean_arrival core_clk] -max 5.0 [get_ports {scan_enable test_mode}]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_enable test_mode}]
+repair_timing -hold -hold_margin 0.03
+set_case_analysis 0 [get_ports scan_enable]
+set_case_analysis 0 [get_ports test_mode]
+report_stage repaired
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name] ||
+        [dict get $before_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        incr changed
+    }
+}
+puts "timing_eco: $changed new, resized or moved cells"
+global_route -end_incremental -allow_congestion
+
+set_routing_layers -signal met1-met5 -clock met4-met5
+set drc_report $build/reports/5_5_timing_eco_drc.rpt
+for {set try 0} {1} {incr try} {
+    file delete -force $drc_report
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$try >= 8 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+        error "timing_eco: the route stopped: $message"
+    }
+    set net [get_nets -quiet -of_objects [get_pins [string map {\\ {}} $pin_name]]]
+    set db_net [$block findNet [regsub -all {([][])} [get_full_name $net] {\\\1}]]
+    puts "timing_eco: DRT-1231 at $pin_name; dropping the wires of [$db_net getName] and routing again"
+    odb::dbWire_destroy [$db_net getWire]
+}
+check_antennas -report_file $build/reports/5_5_timing_eco_antennas.rpt
+write_db $build/$output
