@@ -1,13 +1,15 @@
 # Timing ECO on the closure stage's routed result
 # Trial f10 met setup and hold in the closure stage's log before its route and missed them at sign-off after it
 # (-0.301 ns setup, -0.065 ns hold at ff, all in u_transform/u_rotator_q). This step repairs on the kit's extraction of
-# the routed result itself (flow/closure_extract.tcl with CLOSURE_INPUT=5_4_closure.odb): setup by sizing and pin swaps
-# only, hold with buffers, legalizes the changed cells with every other cell locked and routes the changed nets in this
+# the routed result itself (flow/closure_extract.tcl with CLOSURE_INPUT=5_4_closure.odb): slew and capacitance, setup
+# by sizing and pin swaps only, hold with buffers, legalizes the changed cells with every other cell locked and routes the changed nets in this
 # process. Should the route stop with DRT-1231, the named pin's net loses its wires and the route runs again.
 # Trial f11 on f10's result: the kit's extraction read -0.306 ns setup and -0.069 ns hold (sign-off: -0.301 and
 # -0.065); 15 cells sized up, 3 pin swaps and 6 hold buffers gave +0.096 and +0.030 ns before the route, and the route
 # of the 43 changed cells came to 0 violations in about 3 minutes, with no DRT-1231 and no antenna miss. The whole step
-# took 10 minutes at 12 threads.
+# took 10 minutes at 12 threads. Trial f12 added repair_design on the routed extraction with the test controls free:
+# 359 slew misses at ss became 32 before the route and 74 on the extraction after it (setup +0.019 ns, hold +0.030 ns),
+# with 5 nets over the antenna rule, hence the antenna rounds at the end.
 
 set stage_input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
@@ -47,6 +49,15 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met4-met5
 global_route -start_incremental -allow_congestion
+# Slew on the routed extraction, with the test controls free (constant nets count in the slew check too)
+unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports test_mode]
+if {![info exists ::env(ECO_SLEW)] || $::env(ECO_SLEW)} {
+    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
+}
+set_case_analysis 0 [get_ports scan_enable]
+set_case_analysis 0 [get_ports test_mode]
+report_stage slew
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
 unset_case_analysis [get_ports scan_enable]
 unset_case_analysis [get_ports test_mode]
@@ -101,5 +112,20 @@ for {set try 0} {1} {incr try} {
     puts "timing_eco: DRT-1231 at $pin_name; dropping the wires of [$db_net getName] and routing again"
     odb::dbWire_destroy [$db_net getWire]
 }
-check_antennas -report_file $build/reports/5_5_timing_eco_antennas.rpt
 write_db $build/$output
+
+# Antenna rounds in this process
+# Trial f12's repair_design buffers left 5 nets over the rule after the route; the rounds run where the route ran.
+source flow/antenna_rounds.tcl
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set round 0
+while {$round < $rounds && [check_antennas]} {
+    if {[catch {antenna_round $drc_report} message]} {
+        puts "timing_eco: antenna round [expr {$round + 1}] stopped ($message); the database of the last complete route stands"
+        break
+    }
+    incr round
+    write_db $build/$output
+}
+puts "timing_eco: $round antenna rounds completed"
+check_antennas -report_file $build/reports/5_5_timing_eco_antennas.rpt
