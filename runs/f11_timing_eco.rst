@@ -40,9 +40,50 @@ Results
      - as f11, with ``repair_design`` at 20% margins and the test
        controls free first (35 sized, 35 buffers in 83 nets)
      - setup +0.075 ns, hold +0.030 ns (30 hold buffers), 32 slew misses
-     - 112 changed cells; F12_ROUTE
+     - 112 changed cells, 0 violations after about 20 minutes at 3
+       threads, no DRT-1231; 5 nets over the antenna rule (no round in
+       the step then). On the kit's extraction of the result (the step's
+       own report script): setup +0.019 ns, hold +0.030 ns, 74 slew
+       misses at ss (36 at diodes; scan-enable leaves of ``u_w1`` and
+       ``u_w2``; ``u_capture/u_c0`` gain buffers), 0 capacitance
 
 Sign-off of f11
 ---------------
 
-F11_SIGNOFF
+``make finish gds`` and ``make signoff-only SIGNOFF_JOBS=12`` in f11's
+folder (its ``5_5_timing.odb`` in the place of the closure result that
+the finish stage of that commit read), 09:38 to about 11:05, beside
+trial f12. Excerpt: ``runs/f11_signoff_excerpt.txt``; figures:
+``runs/signoff.csv`` (``--record``).
+
+SIGNOFF FAIL with 25 checks passing; failed: slack, only because its
+pending rows (setup and hold) had nothing left to hold, and they are
+removed; open: clocks (port skew 0.536 ns, clock-pin slew at tt 327.6 ps)
+and electrical (359 slew misses at ss, as in f10: the step then had no
+slew repair).
+
+* Setup and hold pass in both modes at every corner: setup +0.002 ns at
+  ss (``u_transform/u_butterfly/factor_im[3]`` to ``im_cosine_high[24]``),
+  hold +0.030 ns at ff and +0.092 ns at tt.
+* Antenna, DRC, LVS, routing, gate-level simulation, IR drop and power
+  pass.
+* Clock-trunk rule 8,723 segments, as in f10.
+
+So with this commit's pending file every check that f11 failed is on the
+pending list; that verdict was not run. The flow at the commit that adds
+this record differs from f11's: the closure stage no longer splits the
+trunk's own nets (d3a7f58) and the timing step has the slew repair and
+antenna rounds of f12 (966f4fe); neither has had a sign-off.
+
+Trial f12, second pass
+----------------------
+
+The step of 966f4fe run again on f12's result (``5_5_timing.odb``,
+with its extraction): 74 slew misses became 59 before the route, setup
++0.048 ns and hold +0.036 ns in the step log, 6 changed cells; route
+clean; the two antenna rounds took 5 nets to 3 and then to 0. On the kit's
+extraction of the result (the same report script): setup +0.046 ns,
+hold +0.037 ns, 59 slew misses at ss, 0 capacitance misses; not signed
+off. The 59 are pins that ``repair_design`` leaves over the limit on this
+extraction (antenna diodes and the scan-enable leaves of the wrappers,
+among others); they are the next thing to read.

@@ -611,3 +611,13 @@ something.
      - 0 markers; 0 antenna nets
      - 1,258,840 (sign-off)
      - :doc:`f10_closure_stage`
+   * - f11 timing repair step on f10's route (sizing, pin swaps, 6 hold buffers), full sign-off
+     - 662cd06 (step); closure of 79a7284
+     - sign-off
+     - +0.002 (sign-off)
+     - 0
+     - +0.030 (ff)
+     - 1,746 at global route (r09's)
+     - 0 markers; 0 antenna nets
+     - 1,259,180 (sign-off)
+     - :doc:`f11_timing_eco`
