@@ -1,6 +1,6 @@
 # Fill and final views
 
-set stage_input 5_5_timing.odb
+set stage_input 5_6_final_eco.odb
 set stage_sdc flow/sdc/bootstrap_detector_func.sdc
 source flow/load.tcl
 set block [ord::get_db_block]

@@ -152,12 +152,26 @@ $(FLOW_BUILD)/5_5_timing.odb: $(FLOW_BUILD)/5_4_closure.odb flow/timing_eco.tcl 
 	for rules in max nom min; do grep -q "^closure: extracted" $(LOG)/5_5_extract_$$rules.log; done
 	ECO_INPUT=5_4_closure.odb ECO_OUTPUT=5_5_timing.odb $(OPENROAD) flow/timing_eco.tcl 2>&1 | tee $(LOG)/5_5_timing_eco.log
 
+# Final ECO on the timing step's routed result: antenna, slew and clock-pin slew leftovers on the kit's extraction of
+# that route (flow/final_eco.tcl)
+.PHONY: final-eco
+final-eco: $(FLOW_BUILD)/5_6_final_eco.odb
+
+$(FLOW_BUILD)/5_6_final_eco.odb: $(FLOW_BUILD)/5_5_timing.odb flow/final_eco.tcl flow/closure_extract.tcl flow/padding.tcl \
+                                 flow/split_nets.tcl flow/antenna_rounds.tcl $(STAGE_DEPS)
+	pids=; for rules in max nom min; do \
+	    CLOSURE_INPUT=5_5_timing.odb CLOSURE_RULES=$$rules openroad -no_splash -no_init -exit -threads 4 \
+	        flow/closure_extract.tcl > $(LOG)/5_6_extract_$$rules.log 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
+	for rules in max nom min; do grep -q "^closure: extracted" $(LOG)/5_6_extract_$$rules.log; done
+	ECO_INPUT=5_5_timing.odb ECO_OUTPUT=5_6_final_eco.odb $(OPENROAD) flow/final_eco.tcl 2>&1 | tee $(LOG)/5_6_final_eco.log
+
 # Fill and final views
 FINAL_VIEWS = $(addprefix $(FLOW_BUILD)/6_final,.odb .def .v _power.v .sdc .spef)
 
 finish: $(FINAL_VIEWS)
 
-$(FINAL_VIEWS) &: $(FLOW_BUILD)/5_5_timing.odb flow/finish.tcl $(STAGE_DEPS)
+$(FINAL_VIEWS) &: $(FLOW_BUILD)/5_6_final_eco.odb flow/finish.tcl $(STAGE_DEPS)
 	mkdir -p $(LOG)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG)/6_finish.log
 

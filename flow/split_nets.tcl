@@ -1,10 +1,13 @@
-# Slew fixes by location, shared by the closure stage (flow/closure.tcl) and the timing repair step
-# (flow/timing_eco.tcl)
+# Slew fixes by location, shared by the closure stage (flow/closure.tcl), the timing repair step
+# (flow/timing_eco.tcl) and the final ECO stage (flow/final_eco.tcl)
 # pins_over lists the pins over a slew aim in one corner; split_net divides a net's loads into groups by location
 # (k-means on the loads' places) and drives each group from a buffer at its centre. The callers set ::build, ::dbu and
 # ::split_report (a report file's prefix).
 
 # Pins over a slew aim in one corner, from report_check_types under a temporary limit
+# With clock_path_only, the limit is a -clock_path one, which report_check_types does not judge: in run r11 the timing
+# step's pass for clock pins over 130 ps at tt listed none (an empty report), and the closure stage's listed only the
+# pins over the design's 0.75 ns. Record f15 found this; flow/final_eco.tcl lists clock pins under a design-wide limit.
 proc pins_over {scene limit clock_path_only} {
     if {$clock_path_only} {
         set_max_transition -clock_path $limit [all_clocks]
@@ -134,7 +137,8 @@ proc widest_group {groups} {
 
 # Split a net's loads into groups by location, each driven by a buffer of the given cell at its centre; returns the
 # number of buffers inserted, named PREFIX_N and their nets NET_PREFIX_N from the global counter counter_name.
-#   clock: groups of at most split_group loads, and two groups for a net of a few loads far apart. One load at the
+#   clock: groups of at most split_group loads, and two groups for a net of a few loads far apart; where
+#          split_clock_span is set, more groups until none spans more than it (half perimeter, um). One load at the
 #          end of a long wire gets its buffer beside the driver: placed at the load in the closure stage's first trial,
 #          it left the fabric_clk port's wire at 0.89 ns at ss.
 #   signal: groups of at most split_group loads whose bounding boxes span at most split_span um (half perimeter), up
@@ -184,6 +188,13 @@ proc split_net {db_net kind cell prefix net_prefix counter_name} {
             set k [expr {$n >= 2 ? 2 : 1}]
         }
         lassign [kmeans $points $k] centres groups
+        # The final ECO stage (flow/final_eco.tcl) also bounds a clock group's half perimeter
+        if {[info exists ::split_clock_span]} {
+            while {$k < $n && [widest_group $groups] > $::split_clock_span} {
+                incr k
+                lassign [kmeans $points $k] centres groups
+            }
+        }
     } else {
         lassign [kmeans $points $k] centres groups
         while {$k < $n && $k < $::split_most && [widest_group $groups] > $::split_span} {

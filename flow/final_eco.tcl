@@ -1,0 +1,347 @@
+# Final ECO on the timing repair step's routed result: the antenna, slew and clock-pin slew leftovers
+# Run r11 ended with 3 nets over the antenna rule, 26 pins over the slew limit at ss and 147 clock pins over the clock
+# slew limit at tt on sign-off's extraction, all left after the timing step. A reading of r11's final database and its
+# sign-off parasitics (record f15) found one cause for each class:
+#   antenna: two long wires end at an SRAM input, whose gate area is the 0.06 um2 that the run-time LEF gives, and
+#      diodes no longer help, since the rule's allowance grows only slowly with diode area past the driver's own
+#      (57 diodes on u_w2/net9620 left it at 16,955 against 13,937). The third is a tap leaf whose detailed route runs
+#      129 um of met1 from one register's clock pin to another register, with no diffusion on met1.
+#   clock pins at tt: leaf nets of 6 to 9 registers spread over 600 to 1,100 um, and the SRAMs' clk1 nets, one
+#      clkbuf_16 900 um from its pin; the timing step's pass for clock pins over 130 ps found none, since
+#      report_check_types does not list pins over a -clock_path limit (flow/split_nets.tcl, pins_over).
+#   slew at ss: wires of 250 to 650 um from a driver to one of its loads (the timing step's own slew buffers' inputs
+#      and two SRAM data inputs), and 8 pins of the clock trunk's east root net at 0.76 to 0.77 ns, which this step
+#      leaves alone (trunk nets are never split, see drives_trunk).
+# The fixes, on the kit's extraction of the timing step's route (flow/closure_extract.tcl with CLOSURE_INPUT set to
+# the timing step's result):
+#   antenna: a buffer beside the gate (buf_8, or clkbuf_8 on a clock net; their inputs have 4 to 12 times the SRAM
+#      pins' gate area), so that the long wire ends at it; where the net is a clock net with that one load and its
+#      driver is a buffer that alone loads its own input net, the driver moves beside the gate instead, which keeps
+#      the clock's arrival.
+#   clock pins at tt over 130 ps (register and SRAM clock pins; clock buffers and gates are not sinks): the same move or a
+#      clkbuf_8 beside a lone load, and a split by location into groups of at most 200 um half perimeter for a net of
+#      several loads, each driven by a clkbuf_16 at its centre.
+#   slew at ss over 0.7 ns on signal nets: a buf_8 repeater halfway between the driver and the loads over the aim.
+# Then hold is repaired with buffers and setup by sizing only, as in the timing step, the changed cells are legalized
+# with every other cell locked, the changed nets are routed, and up to two antenna rounds follow.
+
+set stage_input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set stage_sdc flow/sdc/bootstrap_detector_func.sdc
+set stage_typical 1
+source flow/load.tcl
+set ::rule_padding_only 1
+source flow/padding.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set split_report $build/reports/5_6_final_eco
+source flow/split_nets.tcl
+set ::clock_tree_built 1
+read_sdc $stage_sdc
+set_propagated_clock [all_clocks]
+file mkdir $build/reports
+estimate_parasitics -placement
+set spef_base [file rootname $stage_input]
+read_spef -corner slow $build/${spef_base}_max.spef
+read_spef -corner typical $build/${spef_base}_nom.spef
+read_spef -corner fast $build/${spef_base}_min.spef
+
+set actions [open $build/reports/5_6_final_eco_actions.txt w]
+proc action {text} {
+    puts $::actions $text
+    puts "final_eco: $text"
+}
+
+proc report_stage {tag} {
+    puts "final_eco: $tag"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    puts "final_eco: $tag slew violations [sta::max_slew_violation_count], capacitance violations\
+        [sta::max_capacitance_violation_count]"
+}
+
+# Register and SRAM clock pins over a slew aim in one corner
+# The limit is set on the whole design and the report filtered to register clock pins (the SRAMs' clock pins count as
+# such); a -clock_path limit alone lists nothing (record f15). The first try of this stage also took the inputs of
+# clock buffers and clock gates, and split 24 tap nets (a level more for thousands of registers) before it was stopped.
+proc sink_clock_pins_over {scene limit} {
+    set_max_transition $limit [current_design]
+    set report ${::split_report}_clock_slew_$scene.txt
+    report_check_types -max_slew -violators -scenes $scene > $report
+    set_max_transition 0.75 [current_design]
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set pins {}
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin ne "" && [get_property $pin is_register_clock]} {
+            lappend pins $pin_name
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# A net's driver iterm and its loads other than diodes
+proc driver_of {db_net} {
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc loads_of {db_net} {
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+        if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc centre_of {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+proc timing_pin_name {iterm} {
+    return [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+# A clock buffer that drives one load and alone loads its own input net can move beside that load: its input wire
+# becomes as long as its output wire was, and the clock's arrival stays about the same.
+proc movable_driver {db_net} {
+    set driver [driver_of $db_net]
+    if {$driver eq "NULL" || [llength [loads_of $db_net]] != 1} {
+        return NULL
+    }
+    set inst [$driver getInst]
+    if {![regexp {__(clkbuf|buf)_\d+$} [[$inst getMaster] getName]]} {
+        return NULL
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input_net [$iterm getNet]
+            if {$input_net eq "NULL" || [llength [loads_of $input_net]] != 1 || [driver_of $input_net] eq "NULL"} {
+                return NULL
+            }
+        }
+    }
+    return $inst
+}
+
+set counter 0
+proc buffer_beside {load cell why} {
+    set db_net [$load getNet]
+    set sta_net [get_nets [string map {\\ {}} [$db_net getName]]]
+    set name final_eco_buffer_$::counter
+    insert_buffer -buffer_cell $cell -net $sta_net -load_pins [get_pins [timing_pin_name $load]] \
+        -location [centre_of $load] -buffer_name $name -net_name final_eco_net_$::counter
+    incr ::counter
+    action "$why: $cell $name beside [timing_pin_name $load] on [$db_net getName]"
+}
+proc move_beside {inst load why} {
+    lassign [centre_of $load] x y
+    # The tree's buffers are FIRM, and odb moves only a PLACED cell
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    action "$why: [$inst getName] moved beside [timing_pin_name $load] on [[$load getNet] getName]"
+}
+
+report_stage before
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+# Antenna leftovers, from the rule check of the routed wires
+set antenna_report $build/reports/5_6_final_eco_antennas_before.rpt
+check_antennas -report_file $antenna_report
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+set_routing_layers -signal met1-met4 -clock met4-met5
+global_route -start_incremental -allow_congestion
+set touched [dict create]
+set channel [open $antenna_report]
+set antenna_lines [split [read $channel] \n]
+close $channel
+set violations {}
+set net_name ""
+set pin_name ""
+foreach line $antenna_lines {
+    if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+        continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+        continue
+    }
+    if {[string match *VIOLATED* $line] && [lsearch -exact $violations [list $net_name $pin_name]] < 0} {
+        lappend violations [list $net_name $pin_name]
+    }
+}
+foreach violation $violations {
+    lassign $violation net_name pin_name
+    set db_net [$block findNet $net_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$db_net eq "NULL" || $inst eq "NULL"} {
+        error "final_eco: antenna report names $net_name at $pin_name, which the database lacks"
+    }
+    set gate [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    dict set touched $net_name 1
+    set mover [expr {[$db_net getSigType] eq "CLOCK" ? [movable_driver $db_net] : "NULL"}]
+    if {$mover ne "NULL"} {
+        move_beside $mover $gate antenna
+    } elseif {[$db_net getSigType] eq "CLOCK"} {
+        buffer_beside $gate sky130_fd_sc_hd__clkbuf_8 antenna
+    } else {
+        buffer_beside $gate sky130_fd_sc_hd__buf_8 antenna
+    }
+}
+
+# Clock pins over 130 ps at tt
+set clock_nets [dict create]
+foreach pin_name [sink_clock_pins_over typical 0.13] {
+    set db_net [db_net_of $pin_name]
+    if {![dict exists $touched [$db_net getName]] && ![drives_trunk $db_net]} {
+        dict set clock_nets [$db_net getName] $db_net
+    }
+}
+set ::split_clock_span 200.0
+set clock_split 0
+dict for {net_name db_net} $clock_nets {
+    dict set touched $net_name 1
+    set loads [loads_of $db_net]
+    if {[llength $loads] == 1} {
+        set mover [movable_driver $db_net]
+        if {$mover ne "NULL"} {
+            move_beside $mover [lindex $loads 0] "clock slew"
+        } else {
+            buffer_beside [lindex $loads 0] sky130_fd_sc_hd__clkbuf_8 "clock slew"
+        }
+    } else {
+        set inserted [split_net $db_net clock sky130_fd_sc_hd__clkbuf_16 final_eco_clock_split final_eco_clock_net \
+            clock_split]
+        action "clock slew: [$db_net getName] split, $inserted clkbuf_16"
+    }
+}
+
+# Signal pins over 0.7 ns at ss, with the test controls free (constant nets count in the slew check too)
+unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports test_mode]
+set slow_pins [dict create]
+foreach pin_name [pins_over slow 0.7 0] {
+    set db_net [db_net_of $pin_name]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [dict exists $touched [$db_net getName]]} {
+        if {$db_net ne "NULL" && [$db_net getSigType] ne "SIGNAL"} {
+            action "slew left: $pin_name on the [string tolower [$db_net getSigType]] net [$db_net getName]"
+        }
+        continue
+    }
+    dict lappend slow_pins [$db_net getName] $pin_name
+}
+set_case_analysis 0 [get_ports scan_enable]
+set_case_analysis 0 [get_ports test_mode]
+dict for {net_name pin_names} $slow_pins {
+    set db_net [$block findNet $net_name]
+    set driver [driver_of $db_net]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+        action "slew left: $net_name has no cell driver"
+        continue
+    }
+    lassign [centre_of $driver] dx dy
+    set sx 0.0
+    set sy 0.0
+    foreach pin_name $pin_names {
+        lassign [centre_of [[$block findInst [regsub -all {([][])} [file dirname $pin_name] {\\\1}]] \
+            findITerm [file tail $pin_name]]] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set n [llength $pin_names]
+    set location [list [expr {($dx + $sx / $n) / 2}] [expr {($dy + $sy / $n) / 2}]]
+    set name final_eco_buffer_$counter
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [string map {\\ {}} $net_name]] \
+        -load_pins [get_pins $pin_names] -location $location -buffer_name $name -net_name final_eco_net_$counter
+    incr counter
+    action "slew: buf_8 $name halfway from [timing_pin_name $driver] to $pin_names"
+}
+report_stage fixed
+
+# Timing repair as in the timing step
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports test_mode]
+set_input_delay {*}[at_mean_arrival core_clk] -max 5.0 [get_ports {scan_enable test_mode}]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_enable test_mode}]
+repair_timing -hold -hold_margin 0.03
+set_case_analysis 0 [get_ports scan_enable]
+set_case_analysis 0 [get_ports test_mode]
+report_stage repaired
+close $actions
+
+# Legalize the new, resized and moved cells with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name] ||
+        [dict get $before_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        incr changed
+    }
+}
+puts "final_eco: $changed new, resized or moved cells"
+global_route -end_incremental -allow_congestion
+
+set_routing_layers -signal met1-met5 -clock met4-met5
+set drc_report $build/reports/5_6_final_eco_drc.rpt
+for {set try 0} {1} {incr try} {
+    file delete -force $drc_report
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$try >= 8 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+        error "final_eco: the route stopped: $message"
+    }
+    set net [get_nets -quiet -of_objects [get_pins [string map {\\ {}} $pin_name]]]
+    set db_net [$block findNet [regsub -all {([][])} [get_full_name $net] {\\\1}]]
+    puts "final_eco: DRT-1231 at $pin_name; dropping the wires of [$db_net getName] and routing again"
+    odb::dbWire_destroy [$db_net getWire]
+}
+write_db $build/$output
+
+source flow/antenna_rounds.tcl
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set round 0
+while {$round < $rounds && [check_antennas]} {
+    if {[catch {antenna_round $drc_report} message]} {
+        puts "final_eco: antenna round [expr {$round + 1}] stopped ($message); the database of the last complete route stands"
+        break
+    }
+    incr round
+    write_db $build/$output
+}
+puts "final_eco: $round antenna rounds completed"
+check_antennas -report_file $build/reports/5_6_final_eco_antennas.rpt
