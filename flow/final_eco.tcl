@@ -11,7 +11,10 @@
 #      report_check_types does not list pins over a -clock_path limit (flow/split_nets.tcl, pins_over).
 #   slew at ss: wires of 250 to 650 um from a driver to one of its loads (the timing step's own slew buffers' inputs
 #      and two SRAM data inputs), and 8 pins of the clock trunk's east root net at 0.76 to 0.77 ns, which this step
-#      leaves alone (trunk nets are never split, see drives_trunk).
+#      leaves alone (trunk nets are never split, see drives_trunk). A clone of the root inverter beside it for two of
+#      its seven column inverters cleared them on the estimate, but took hold at ff from -0.069 to -0.485 ns before
+#      repair and setup from +0.105 to +0.038 ns (a run of this stage to that point, record f15): with half the load
+#      the east columns arrive earlier than the west ones, to which the tree was balanced.
 # The fixes, on the kit's extraction of the timing step's route (flow/closure_extract.tcl with CLOSURE_INPUT set to
 # the timing step's result):
 #   antenna: a buffer beside the gate (buf_8, or clkbuf_8 on a clock net; their inputs have 4 to 12 times the SRAM
