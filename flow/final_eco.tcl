@@ -116,7 +116,10 @@ proc timing_pin_name {iterm} {
 }
 
 # A clock buffer that drives one load and alone loads its own input net can move beside that load: its input wire
-# becomes as long as its output wire was, and the clock's arrival stays about the same.
+# becomes as long as its output wire was, and the clock's arrival stays about the same, provided that the input net's
+# driver is strong. In trial f15 the rule had no such condition, and the W1 SRAM's clk1 buffer moved away from the
+# clkbuf_2 delay buffer that drives it: that buffer then drove 919 um in 1.48 ns, and clk1 arrived at 5.890 ns
+# against 4.685 in r11.
 proc movable_driver {db_net} {
     set driver [driver_of $db_net]
     if {$driver eq "NULL" || [llength [loads_of $db_net]] != 1} {
@@ -130,6 +133,10 @@ proc movable_driver {db_net} {
         if {[$iterm isInputSignal]} {
             set input_net [$iterm getNet]
             if {$input_net eq "NULL" || [llength [loads_of $input_net]] != 1 || [driver_of $input_net] eq "NULL"} {
+                return NULL
+            }
+            set input_driver [[[driver_of $input_net] getInst] getMaster]
+            if {![regexp {__(clkbuf|clkinv|buf|inv)_(8|12|16)$} [$input_driver getName]]} {
                 return NULL
             }
         }

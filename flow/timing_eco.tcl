@@ -70,7 +70,8 @@ if {![info exists ::env(ECO_SLEW)] || $::env(ECO_SLEW)} {
     set eco_split 0
     set eco_clock_nets [dict create]
     # Clock nets: over 0.6 ns at ss, or with clock pins over 130 ps at tt (the closure stage's aims; f10 left 116 clock
-    # pins over the 150 ps limit at tt after its split)
+    # pins over the 150 ps limit at tt after its split). The tt list is empty (a -clock_path limit, see pins_over in
+    # flow/split_nets.tcl); the final ECO stage (flow/final_eco.tcl) fixes the clock pins at tt.
     foreach pin_name [concat $leftover [pins_over typical 0.13 1]] {
         set db_net [db_net_of $pin_name]
         if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK" && ![drives_trunk $db_net]} {

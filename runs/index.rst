@@ -661,3 +661,33 @@ something.
      - 0 markers; 3 antenna nets
      - 1,260,890 (sign-off)
      - :doc:`r11_clean_checkout_run`
+   * - r11 sign-off again with the pending file of 95f940b (no new build)
+     - dc5e1d0 (checks); r11's build
+     - sign-off: SIGNOFF OPEN, 26 passing
+     - +0.102
+     - 0
+     - +0.033 (ff)
+     - 1,740 at global route
+     - 0 markers; 3 antenna nets (pending)
+     - 1,260,890
+     - :doc:`r11_clean_checkout_run`
+   * - f15 final ECO stage on r11's timing-step result
+     - 586aa80
+     - sign-off
+     - +0.111 (sign-off)
+     - 0
+     - -1.071 (ss), -0.413 (ff): a moved SRAM clock buffer behind a clkbuf_2
+     - 1,740 at global route (r11's)
+     - 0 markers; 0 antenna nets
+     - 1,264,396 (sign-off)
+     - :doc:`f15_final_eco`
+   * - f16 final ECO stage, moves only behind strong drivers, on r11's timing-step result
+     - b5d8eca and the move rule of the commit that adds its record
+     - sign-off (size, equiv, gatesim synthesis item run apart)
+     - +0.112 (sign-off)
+     - 0
+     - -0.027 (ff, 3 scan shift endpoints)
+     - 1,740 at global route (r11's)
+     - 0 markers; 0 antenna nets
+     - 1,264,888 (sign-off)
+     - :doc:`f15_final_eco`

@@ -125,6 +125,11 @@ corner's Liberty model is within 10 ps of the block's own timing (0 of
 ``231a2e5-dirty``: the only change in the clone was ``runs/signoff.csv``,
 which ``--record`` writes.
 
-Not run after r11: ``signoff run`` with the new pending file (antenna row
-added, port-skew row removed), so the verdict SIGNOFF OPEN that it should
-give is not shown.
+After r11, ``signoff run signoff/bootstrap_detector.toml -j 4`` on r11's
+build with the pending file of commit 95f940b (antenna row added,
+port-skew row removed), from a worktree of dc5e1d0 beside the checkout,
+on 25 December from 20:50 to about 23:35 UTC: SIGNOFF OPEN, 26 checks
+passing; open ``antenna``, ``clocks`` and ``electrical``, each only under
+its pending rows. The ``lock`` check was not applicable there, since the
+worktree had no locked limits beside it; the checkout's own runs compare
+them.
