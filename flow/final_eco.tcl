@@ -25,7 +25,7 @@
 #      clkbuf_8 beside a lone load, and a split by location into groups of at most 200 um half perimeter for a net of
 #      several loads, each driven by a clkbuf_16 at its centre.
 #   slew at ss over 0.7 ns on signal nets: a buf_8 repeater halfway between the driver and the loads over the aim.
-# Then hold is repaired with buffers and setup by sizing only, as in the timing step, the changed cells are legalized
+# Then hold is repaired with buffers (at a margin of 0.08 ns) and setup by sizing only, the changed cells are legalized
 # with every other cell locked, the changed nets are routed, and up to two antenna rounds follow.
 
 set stage_input $::env(ECO_INPUT)
@@ -289,7 +289,9 @@ unset_case_analysis [get_ports scan_enable]
 unset_case_analysis [get_ports test_mode]
 set_input_delay {*}[at_mean_arrival core_clk] -max 5.0 [get_ports {scan_enable test_mode}]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_enable test_mode}]
-repair_timing -hold -hold_margin 0.03
+# The margin is 0.08 ns: at 0.03, as in the timing step, trial f16 missed hold at ff by 0.027 ns on three scan shift
+# endpoints behind this stage's clock splits, whose new nets the repair sees only on the placement estimate.
+repair_timing -hold -hold_margin 0.08
 set_case_analysis 0 [get_ports scan_enable]
 set_case_analysis 0 [get_ports test_mode]
 report_stage repaired
