@@ -196,3 +196,13 @@ What it settles
   than the half perimeter.
 * Not run: a clean-checkout ``make signoff`` with the final ECO stage, and
   the views of f16 (the views of r11 stand).
+
+Trial f17
+---------
+
+Commit 5b3dfd8 raises the stage's hold margin from 0.03 to 0.08 ns, for
+f16's three endpoints. Trial f17 runs the stage of that commit on the same
+r11 database at 10 threads from 01:15 UTC on 26 December, then finish,
+GDS and ``signoff run --only slack,electrical,clocks,antenna``. It had
+not finished when this record was written.
+
