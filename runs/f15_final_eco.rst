@@ -203,6 +203,21 @@ Trial f17
 Commit 5b3dfd8 raises the stage's hold margin from 0.03 to 0.08 ns, for
 f16's three endpoints. Trial f17 runs the stage of that commit on the same
 r11 database at 10 threads from 01:15 UTC on 26 December, then finish,
-GDS and ``signoff run --only slack,electrical,clocks,antenna``. It had
-not finished when this record was written.
+GDS and ``signoff run --only slack,electrical,clocks,antenna -j 10``
+(01:35 to 02:00). The stage inserted 131 hold buffers (f16 56) and
+changed 275 cells; its route ended at 0 violations, and one antenna round
+brought its new nets to 0.
+
+* ``slack``: pass in both modes at every corner; setup +0.112 ns at ss,
+  hold +0.033 ns at ff (``u_p0/p0_wdata_q[31]`` to
+  ``u_search/g_lane[1].u_lane/weight_q[6]`` SCD), +0.104 ns at tt,
+  +0.266 ns at ss.
+* ``antenna``: pass, 0 nets.
+* ``clocks``: pass (no pending row left), clock-pin slew 128.8 ps at tt,
+  port skew 0.287 ns.
+* ``electrical``: open, 9 slew pins at ss under the pending row (the
+  trunk's 8, ``u_w3/u_macro/din0[30]`` at 0.931 ns); capacitance 0.
+
+Not run on f17: DRC, LVS, gate-level simulation and the other checks of
+the full command, the clock report and the rules script.
 

@@ -691,3 +691,13 @@ something.
      - 0 markers; 0 antenna nets
      - 1,264,888 (sign-off)
      - :doc:`f15_final_eco`
+   * - f17 final ECO stage with a 0.08 ns hold margin, on r11's timing-step result
+     - 5b3dfd8
+     - sign-off of slack, electrical, clocks and antenna only
+     - +0.112 (sign-off)
+     - 0
+     - +0.033 (ff)
+     - 1,740 at global route (r11's)
+     - DRC not run; 0 antenna nets
+     -
+     - :doc:`f15_final_eco`
