@@ -10,8 +10,8 @@
 #      clkbuf_16 900 um from its pin; the timing step's pass for clock pins over 130 ps found none, since
 #      report_check_types does not list pins over a -clock_path limit (flow/split_nets.tcl, pins_over).
 #   slew at ss: wires of 250 to 650 um from a driver to one of its loads (the timing step's own slew buffers' inputs
-#      and two SRAM data inputs), and 8 pins of the clock trunk's east root net at 0.76 to 0.77 ns, which this step
-#      leaves alone (trunk nets are never split, see drives_trunk). A clone of the root inverter beside it for two of
+#      and two SRAM data inputs), and 8 pins of the clock trunk's east root net at 0.76 to 0.77 ns (trunk nets are never
+#      split, see drives_trunk). A clone of the root inverter beside it for two of
 #      its seven column inverters cleared them on the estimate, but took hold at ff from -0.069 to -0.485 ns before
 #      repair and setup from +0.105 to +0.038 ns (a run of this stage to that point, record f15): with half the load
 #      the east columns arrive earlier than the west ones, to which the tree was balanced.
@@ -24,7 +24,11 @@
 #   clock pins at tt over 130 ps (register and SRAM clock pins; clock buffers and gates are not sinks): the same move or a
 #      clkbuf_8 beside a lone load, and a split by location into groups of at most 200 um half perimeter for a net of
 #      several loads, each driven by a clkbuf_16 at its centre.
-#   slew at ss over 0.7 ns on signal nets: a buf_8 repeater halfway between the driver and the loads over the aim.
+#   slew at ss over 0.7 ns on signal nets: a buf_8 repeater halfway between the driver and the loads over the aim, or
+#      halfway along the way round a macro where the straight halfway point falls on one; the loads' antenna diodes
+#      move to the repeater's output with them (trial f17 left an SRAM data pin at 0.931 ns, see repeater_place).
+#   slew at ss on a trunk net: its loads that sit nearer another inverter driven from the same net move to that
+#      inverter's output (trial f17 left the east root's 8 pins at 0.76 to 0.77 ns, see trunk_nets below).
 # Then hold is repaired with buffers (at a margin of 0.08 ns) and setup by sizing only, the changed cells are legalized
 # with every other cell locked, the changed nets are routed, and up to two antenna rounds follow.
 
@@ -162,6 +166,78 @@ proc move_beside {inst load why} {
     action "$why: [$inst getName] moved beside [timing_pin_name $load] on [[$load getNet] getName]"
 }
 
+# The output iterm of an instance
+proc driver_of_inst {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# A repeater's place (um) and how it was chosen: halfway between the driver and its loads' centre, or, where that point
+# falls on a macro, halfway along the shorter way round the macro. In trial f17 the halfway point on the net of
+# u_w3/u_macro/din0[30] (a pin on the SRAM's far edge, 420 um from its driver) fell on the SRAM; the legalizer put the
+# repeater back beside the driver, 840 um of wire round the SRAM stayed on one net, and the pin read 0.931 ns at ss.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+proc macro_under {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return $box
+        }
+    }
+    return {}
+}
+proc sign {value} {
+    return [expr {$value < 0 ? -1 : 1}]
+}
+proc repeater_place {dx dy lx ly} {
+    set mx [expr {($dx + $lx) / 2.0}]
+    set my [expr {($dy + $ly) / 2.0}]
+    set box [macro_under $mx $my]
+    if {$box eq {}} {
+        return [list $mx $my halfway]
+    }
+    lassign $box x0 y0 x1 y1
+    set margin 8.0
+    # Across the macro from bottom to top (or back): round its west or east side; else round its south or north side
+    set swap [expr {abs($ly - $dy) < abs($lx - $dx)}]
+    if {$swap} {
+        lassign [list $dy $dx $ly $lx $y0 $x0 $y1 $x1] dx dy lx ly x0 y0 x1 y1
+    }
+    set best {}
+    foreach side [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]] {
+        set a [expr {abs($side - $dx)}]
+        set v [expr {abs($ly - $dy)}]
+        set c [expr {abs($lx - $side)}]
+        if {$best eq {} || $a + $v + $c < [lindex $best 0]} {
+            set best [list [expr {$a + $v + $c}] $side $a $v]
+        }
+    }
+    lassign $best total side a v
+    set half [expr {$total / 2.0}]
+    if {$half <= $a} {
+        set place [list [expr {$dx + [sign [expr {$side - $dx}]] * $half}] $dy]
+    } elseif {$half <= $a + $v} {
+        set place [list $side [expr {$dy + [sign [expr {$ly - $dy}]] * ($half - $a)}]]
+    } else {
+        set place [list [expr {$side + [sign [expr {$lx - $side}]] * ($half - $a - $v)}] $ly]
+    }
+    if {$swap} {
+        set place [list [lindex $place 1] [lindex $place 0]]
+    }
+    return [list {*}$place "round a macro"]
+}
+
 report_stage before
 set before_cells [dict create]
 foreach inst [$block getInsts] {
@@ -245,8 +321,14 @@ dict for {net_name db_net} $clock_nets {
 unset_case_analysis [get_ports scan_enable]
 unset_case_analysis [get_ports test_mode]
 set slow_pins [dict create]
+set trunk_nets [dict create]
 foreach pin_name [pins_over slow 0.7 0] {
     set db_net [db_net_of $pin_name]
+    if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK" && [drives_trunk $db_net] &&
+        ![dict exists $touched [$db_net getName]]} {
+        dict set trunk_nets [$db_net getName] $db_net
+        continue
+    }
     if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [dict exists $touched [$db_net getName]]} {
         if {$db_net ne "NULL" && [$db_net getSigType] ne "SIGNAL"} {
             action "slew left: $pin_name on the [string tolower [$db_net getSigType]] net [$db_net getName]"
@@ -257,6 +339,75 @@ foreach pin_name [pins_over slow 0.7 0] {
 }
 set_case_analysis 0 [get_ports scan_enable]
 set_case_analysis 0 [get_ports test_mode]
+
+# Trunk nets over the aim at ss: each load that sits nearer another trunk inverter driven from the same net moves to
+# that inverter's output net. In trial f17 (record f15) the east root's net carried 0.750 pF (7 column inverters,
+# 1,640 um of wire) against the west root's 0.586 pF (6), and its pins read 0.76 to 0.77 ns at ss; the pair of column
+# inverters at the die centre sits 10 um from the west root and 30 um from the east one, where the tree stage hung it
+# to even the two roots' pin counts. Moved, it leaves each root about 0.67 pF. The arrivals change by a few tens of ps
+# (the east columns earlier, the west ones later), which the hold and setup repair below see, on the placement
+# estimate of the two nets.
+proc trunk_inverter {iterm} {
+    set inst [$iterm getInst]
+    return [expr {[string match trunk_* [$inst getName]] &&
+        [regexp {__(clkinv|clkbuf)_\d+$} [[$inst getMaster] getName]]}]
+}
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+dict for {net_name db_net} $trunk_nets {
+    set driver [driver_of $db_net]
+    set input_net "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input_net [$iterm getNet]
+        }
+    }
+    set siblings {}
+    if {$input_net ne "NULL"} {
+        foreach iterm [loads_of $input_net] {
+            if {[trunk_inverter $iterm] && [$iterm getInst] ne [$driver getInst]} {
+                set sibling_driver [driver_of_inst [$iterm getInst]]
+                if {$sibling_driver ne "NULL"} {
+                    lappend siblings $sibling_driver
+                }
+            }
+        }
+    }
+    set moved 0
+    foreach load [loads_of $db_net] {
+        if {![trunk_inverter $load]} {
+            continue
+        }
+        set place [centre_of $load]
+        set nearest $driver
+        foreach sibling $siblings {
+            if {[distance $place [centre_of $sibling]] < [distance $place [centre_of $nearest]]} {
+                set nearest $sibling
+            }
+        }
+        if {$nearest ne $driver} {
+            set target [$nearest getNet]
+            $load disconnect
+            $load connect $target
+            dict set touched [$target getName] 1
+            action "trunk slew: [timing_pin_name $load] moved from $net_name to [$target getName]"
+            incr moved
+        }
+    }
+    dict set touched $net_name 1
+    if {$moved == 0} {
+        action "slew left: trunk net $net_name, no load nearer another inverter of its level"
+        continue
+    }
+    # The moved loads' old wires go with the net's whole route
+    foreach name [list $net_name {*}[lmap sibling $siblings {[$sibling getNet] getName}]] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
 dict for {net_name pin_names} $slow_pins {
     set db_net [$block findNet $net_name]
     set driver [driver_of $db_net]
@@ -274,12 +425,31 @@ dict for {net_name pin_names} $slow_pins {
         set sy [expr {$sy + $y}]
     }
     set n [llength $pin_names]
-    set location [list [expr {($dx + $sx / $n) / 2}] [expr {($dy + $sy / $n) / 2}]]
+    set location [repeater_place $dx $dy [expr {$sx / $n}] [expr {$sy / $n}]]
+    # Antenna diodes beside these loads go with them, so that the driver's wire no longer runs to them
+    set load_pins $pin_names
+    set diodes 0
+    foreach iterm [$db_net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+            continue
+        }
+        set place [centre_of $iterm]
+        foreach pin_name $pin_names {
+            set pin_place [centre_of [[$block findInst [regsub -all {([][])} [file dirname $pin_name] {\\\1}]] \
+                findITerm [file tail $pin_name]]]
+            if {[distance $place $pin_place] < 25.0} {
+                lappend load_pins [timing_pin_name $iterm]
+                incr diodes
+                break
+            }
+        }
+    }
     set name final_eco_buffer_$counter
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [string map {\\ {}} $net_name]] \
-        -load_pins [get_pins $pin_names] -location $location -buffer_name $name -net_name final_eco_net_$counter
+        -load_pins [get_pins $load_pins] -location [lrange $location 0 1] -buffer_name $name \
+        -net_name final_eco_net_$counter
     incr counter
-    action "slew: buf_8 $name halfway from [timing_pin_name $driver] to $pin_names"
+    action "slew: buf_8 $name [lindex $location 2] from [timing_pin_name $driver] to $pin_names, with $diodes diodes"
 }
 report_stage fixed
 

@@ -221,3 +221,48 @@ brought its new nets to 0.
 Not run on f17: DRC, LVS, gate-level simulation and the other checks of
 the full command, the clock report and the rules script.
 
+
+Trial f18
+---------
+
+f17 left two causes of slew at ss, both found on its final database and
+sign-off parasitics (OpenSTA and odb scripts in a scratch folder):
+
+* ``u_w3/u_macro/din0[30]`` sits on the W3 SRAM's north edge and its
+  driver south of the SRAM. The halfway point of the straight line fell
+  on the SRAM, so the legalizer put the repeater back beside the driver,
+  and the repeater drove 0.222 pF round the SRAM to the pin (0.544 ns at
+  its output, 0.931 ns at the pin). The pin's 11 antenna diodes stayed
+  on the driver's net, so that net ran round the SRAM as well.
+* The east root's net carried 0.750 pF (7 column inverters, 1,640 um of
+  wire) against the west root's 0.586 pF (6), and its pins read 0.76 to
+  0.77 ns. The tree stage had hung the column pair at the die centre on
+  the east root to even the pin counts, although it sits 10 um from the
+  west root and 30 um from the east one.
+
+The stage now (this commit, ``flow/final_eco.tcl``) places a repeater
+whose straight halfway point falls on a macro halfway along the shorter
+way round that macro (``repeater_place``), moves the antenna diodes
+within 25 um of the repeated loads to the repeater's output, and moves
+each load of a trunk net over the aim that sits nearer another trunk
+cell driven from the same net to that cell's output net (the two nets'
+wires are dropped and routed again). Trial f18 ran it on r11's
+timing-step result at 4 threads from 02:31 UTC on 26 December, then
+finish, GDS and ``signoff run --only slack,electrical,clocks,antenna
+-j 4`` (03:10 to 03:35).
+
+* The stage moved ``trunk_column_2_north`` and ``trunk_column_2_south``
+  to the west root, placed 13 repeaters round macros (the two SRAM data
+  pins with 11 diodes each), inserted 138 hold buffers and changed 283
+  cells. Its route ended at 0 violations; one antenna round took 17 pins
+  to 0.
+* ``electrical``: nothing over the slew limit at any corner; the command
+  failed the check only because the pending slew row had nothing left
+  under it. The row is removed in this commit.
+* ``slack``: pass in both modes at every corner; the command's figures
+  are setup +0.069 ns and hold +0.034 ns (f17: +0.112 and +0.033; the
+  trunk move shifts the arrivals of the two column pairs).
+* ``antenna``: pass. ``clocks``: pass.
+* DRC and LVS were started on f18's GDS after these results; the other
+  checks of the full command, the clock report and the rules script were
+  not run on f18.

@@ -701,3 +701,13 @@ something.
      - DRC not run; 0 antenna nets
      -
      - :doc:`f15_final_eco`
+   * - f18 final ECO stage with repeaters round macros, diodes moved with their loads and the trunk move, on r11's timing-step result
+     - this row's commit
+     - sign-off of slack, electrical, clocks and antenna; DRC and LVS started after
+     - +0.069 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - 1,740 at global route (r11's)
+     - DRC pending; 0 antenna nets; 0 slew pins
+     -
+     - :doc:`f15_final_eco`
