@@ -6,6 +6,8 @@ source flow/padding.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set inverter_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set column_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
@@ -16,12 +18,11 @@ set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 # platform's met3 clock layer.
 set_wire_rc -clock -layer met4
 
-# Find the bands and columns from the macros
+# Find the middle band between the macro rows, whose centre line carries the spine, and the macro outlines
 set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set middle_low [$core yMin]
 set middle_high [$core yMax]
-set spans {}
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -34,38 +35,11 @@ foreach inst [$block getInsts] {
     }
     if {[$box yMax] < $core_middle} {
         set middle_low [expr {max($middle_low, [$box yMax])}]
-        set south_top [$box yMin]
-        set south_row [list [$box yMin] [$box yMax]]
-        lappend spans [list [$box xMin] [$box xMax]]
     } else {
         set middle_high [expr {min($middle_high, [$box yMin])}]
-        set north_bottom [$box yMax]
-        set north_row [list [$box yMin] [$box yMax]]
     }
 }
-set spans [lsort -integer -index 0 $spans]
 set spine_y [expr {($middle_low + $middle_high) / 2}]
-
-# Rows of taps in each half: each band, each macro row (for the registers in the gaps) and two rows in the middle band
-set middle_height [expr {$middle_high - $middle_low}]
-set south_rows [list \
-    south [expr {([$core yMin] + $south_top) / 2}] \
-    south_gap [expr {([lindex $south_row 0] + [lindex $south_row 1]) / 2}] \
-    middle_low [expr {$middle_low + $middle_height / 4}]]
-set north_rows [list \
-    middle_high [expr {$middle_high - $middle_height / 4}] \
-    north_gap [expr {([lindex $north_row 0] + [lindex $north_row 1]) / 2}] \
-    north [expr {($north_bottom + [$core yMax]) / 2}]]
-set middle_rows [list \
-    middle_low [expr {$middle_low + $middle_height / 4}] \
-    middle_high [expr {$middle_high - $middle_height / 4}]]
-
-# Columns: the west strip, the three gaps and the east strip
-set column_x [list [expr {([$core xMin] + [lindex $spans 0 0]) / 2}]]
-for {set index 1} {$index < 4} {incr index} {
-    lappend column_x [expr {([lindex $spans [expr {$index - 1}] 1] + [lindex $spans $index 0]) / 2}]
-}
-lappend column_x [expr {([lindex $spans 3 1] + [$core xMax]) / 2}]
 set root_x [expr {([$core xMin] + [$core xMax]) / 2}]
 
 # Place one trunk cell and its output net
@@ -127,7 +101,8 @@ proc centre {sinks} {
 }
 
 # Find the clock gates and their registers
-# Each gate is cloned below every tap that its registers reach, so that a gated register sees one gate and no long gated tree.
+# Each gate is cloned for every leaf cluster of its registers, so that a gated register sees one gate and no long gated
+# tree.
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
@@ -156,107 +131,17 @@ set pin_box [[lindex [$clock_pin getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 
 # Build the trunk
-# Inverters at the pin, at the root near the die centre (one for each half of the spine), two per column on the spine
-# (one for each half of the column, so that none drives more than about 1 mm) and at the taps, so that every register
-# sees four inversions. Short columns between the main ones serve the middle band where no macro sits. Where a band
-# row has room, the column feeds two taps 200 um either side of it, which halves the tap nets.
+# Inverters at the pin and at the root near the die centre (one for each half of the spine); below them column
+# buffers on the spine and tap buffers among the sinks, so that every register sees two inversions. The column and
+# tap levels are clkbuf_16, whose input is a fifth of clkinv_16's: each column net carries up to four tap inputs and
+# each root net about twenty column inputs. The taps are placed from the sinks (see Regions below), not in fixed rows.
+# On run r11's placement and the stage's placement estimate (record c09), the fixed rows of clkinv_16 taps that this
+# replaces put the taps' outputs at 2.10 to 2.93 ns before balancing, each tap driving up to 55 cluster drivers over up
+# to 2,383 um, and the latest group at 3.975 ns; this structure put the taps' outputs at 2.08 to 2.44 ns and the latest
+# group at 3.187 ns.
 set net [trunk_cell $inverter_master trunk_pin $pin_x [expr {[$core yMin] + 2 * $dbu}] $port_net]
-# The column beside the root hangs on the east root, so that both roots drive about the same load.
 set root_west [trunk_cell $inverter_master trunk_root_west [expr {$root_x - 10 * $dbu}] $spine_y $net]
 set root_east [trunk_cell $inverter_master trunk_root_east [expr {$root_x + 10 * $dbu}] $spine_y $net]
-set taps {}
-foreach x $column_x column {0 1 2 3 4} {
-    set root [expr {$x < $root_x - 100 * $dbu ? $root_west : $root_east}]
-    foreach half {south north} rows [list $south_rows $north_rows] offset {-5 5} {
-        set spine [trunk_cell $inverter_master trunk_column_${column}_$half $x [expr {$spine_y + $offset * $dbu}] $root]
-        foreach {row y} $rows {
-            set places [list $x]
-            set west [expr {$x - 200 * $dbu}]
-            set east [expr {$x + 200 * $dbu}]
-            if {$west > [$core xMin] && $east < [$core xMax] && ![on_macro $west $y] && ![on_macro $east $y]} {
-                set places [list $west $east]
-            }
-            set side 0
-            foreach place $places {
-                if {[on_macro $place $y]} {
-                    continue
-                }
-                set name trunk_tap_${column}_${row}_$side
-                set tap [trunk_cell $inverter_master $name $place $y $spine]
-                lappend taps [list $name $tap [expr {int($place)}] [expr {int($y)}]]
-                incr side
-            }
-        }
-    }
-}
-for {set index 0} {$index < 4} {incr index} {
-    set x [expr {([lindex $column_x $index] + [lindex $column_x [expr {$index + 1}]]) / 2}]
-    set clear 1
-    foreach {row y} $middle_rows {
-        if {[on_macro $x $y]} {
-            set clear 0
-        }
-    }
-    if {!$clear} {
-        continue
-    }
-    set root [expr {$x < $root_x - 100 * $dbu ? $root_west : $root_east}]
-    set spine [trunk_cell $inverter_master trunk_column_m$index $x $spine_y $root]
-    foreach {row y} $middle_rows {
-        set name trunk_tap_m${index}_$row
-        set tap [trunk_cell $inverter_master $name $x $y $spine]
-        lappend taps [list $name $tap [expr {int($x)}] [expr {int($y)}]]
-    }
-}
-
-# Group each sink with a near tap
-# A tap takes at most 384 sinks (12 clusters), so that no tap drives a slow, heavily loaded net where the registers
-# are dense. Sinks that lose most by moving are placed first, each with the nearest tap that has room.
-set tap_capacity 384
-set ranked {}
-foreach sink $sinks {
-    lassign $sink iterm unit
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distances {}
-    foreach tap $taps {
-        lassign $tap tap_name tap_net tap_x tap_y
-        lappend distances [list $tap_name [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
-    }
-    set distances [lsort -integer -index 1 $distances]
-    set regret [expr {[lindex $distances 1 1] - [lindex $distances 0 1]}]
-    lappend ranked [list $iterm $unit $x $y $regret $distances]
-}
-foreach tap $taps {
-    set load([lindex $tap 0]) 0
-}
-foreach entry [lsort -integer -decreasing -index 4 $ranked] {
-    lassign $entry iterm unit x y regret distances
-    set best [lindex $distances 0 0]
-    foreach candidate $distances {
-        if {$load([lindex $candidate 0]) < $tap_capacity} {
-            set best [lindex $candidate 0]
-            break
-        }
-    }
-    incr load($best)
-    lappend group($best,$unit) [list $iterm $x $y]
-}
-
-# Remove taps that no sink chose
-set kept {}
-foreach tap $taps {
-    lassign $tap tap_name tap_net
-    if {[llength [array names group $tap_name,*]] > 0} {
-        lappend kept $tap
-        continue
-    }
-    puts "cts: $tap_name has no sinks and is removed"
-    odb::dbInst_destroy [$block findInst $tap_name]
-    odb::dbNet_destroy $tap_net
-}
-set taps $kept
 
 # Split a group of sinks into parts of at most limit sinks and span um
 # The span is the half perimeter of the box around the sinks; a part of leaf_min sinks or fewer is not split further.
@@ -312,63 +197,164 @@ proc hang_leaf {name driver_net sinks} {
     return $pins
 }
 
-# Hang the groups below the taps
-# Each SRAM gets its own buffer beside its tap. The registers of each group are split into clusters of at most 32,
-# and each cluster gets its own clone of the unit's gate, or a buffer in place of a gate where the registers are ungated.
-foreach tap $taps {
-    lassign $tap tap_name tap_net tap_x tap_y
-    if {[info exists group($tap_name,ungated)]} {
-        set registers {}
-        foreach sink $group($tap_name,ungated) {
-            set iterm [lindex $sink 0]
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                set sram [string map {/ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-                set sram_net [trunk_cell $buffer_master clock_$sram $tap_x [expr {$tap_y + 20 * $dbu}] $tap_net]
-                $iterm disconnect
-                $iterm connect $sram_net
-                lappend balance_points [list clock_$sram A [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-            } else {
-                lappend registers $sink
-            }
-        }
-        set cluster 0
-        foreach cluster_sinks [split_span $registers $cluster_size $cluster_span] {
-            if {[llength $cluster_sinks] == 0} {
-                continue
-            }
-            lassign [centre $cluster_sinks] x y
-            set name clock_${tap_name}_registers_$cluster
-            set driver_net [trunk_cell $buffer_master $name $x $y $tap_net]
-            set pins [hang_leaf ${tap_name}_registers_$cluster $driver_net $cluster_sinks]
-            lappend balance_points [list $name A $pins]
-            incr cluster
+# Clusters: the registers of each gated unit in leaves of at most leaf_size and leaf_span, each under a clone of the
+# unit's gate; the ungated registers in clusters of at most cluster_size and cluster_span, each under a buffer; each
+# SRAM clock pin alone, under a buffer beside it.
+set by_unit [dict create]
+set clusters {}
+foreach sink $sinks {
+    lassign $sink iterm unit
+    set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        lappend clusters [list sram $unit [list [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}]]]]
+        continue
+    }
+    dict lappend by_unit $unit [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+dict for {unit unit_sinks} $by_unit {
+    if {$unit eq "ungated"} {
+        set parts [split_span $unit_sinks $cluster_size $cluster_span]
+    } else {
+        set parts [split_span $unit_sinks $leaf_size $leaf_span]
+    }
+    foreach part $parts {
+        if {[llength $part] > 0} {
+            lappend clusters [list [expr {$unit eq "ungated" ? "registers" : "gate"}] $unit $part]
         }
     }
-    foreach gate $gates {
-        set unit [regsub {^u_(.*)_gate/.*$} [$gate getName] {\1}]
-        if {![info exists group($tap_name,$unit)]} {
-            continue
+}
+puts "cts: [llength $clusters] clusters"
+
+# Regions: the clusters' centres halved along the longer side until a region holds at most region_size clusters
+# within region_span um (half perimeter); each region gets a tap at its centre.
+set region_size 12
+set region_span 400
+proc split_regions {points limit span} {
+    set count [llength $points]
+    if {$count <= 1} {
+        return [list $points]
+    }
+    set x_values [lsort -integer [lmap point $points {lindex $point 1}]]
+    set y_values [lsort -integer [lmap point $points {lindex $point 2}]]
+    set width [expr {[lindex $x_values end] - [lindex $x_values 0]}]
+    set height [expr {[lindex $y_values end] - [lindex $y_values 0]}]
+    if {$count <= $limit && $width + $height <= $span * $::dbu} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set cut [expr {$count / 2}]
+    return [concat [split_regions [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+        [split_regions [lrange $sorted $cut end] $limit $span]]
+}
+set points {}
+set index 0
+foreach cluster $clusters {
+    lassign [centre [lindex $cluster 2]] x y
+    lappend points [list $index $x $y]
+    incr index
+}
+set regions [split_regions $points $region_size $region_span]
+puts "cts: [llength $regions] regions"
+
+# Taps: one at each region's centre (or at the cluster nearest it, where the centre falls on a macro)
+set tap_places {}
+foreach region $regions {
+    lassign [centre $region] x y
+    if {[on_macro $x $y]} {
+        set best {}
+        foreach point $region {
+            set d [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+            if {$best eq {} || $d < [lindex $best 0]} {
+                set best [list $d [lindex $point 1] [lindex $point 2]]
+            }
         }
-        set cluster 0
-        foreach cluster_sinks [split_span $group($tap_name,$unit) $leaf_size $leaf_span] {
-            lassign [centre $cluster_sinks] x y
-            set name ${tap_name}_${unit}_gate_$cluster
+        lassign $best d x y
+    }
+    lappend tap_places [list [llength $tap_places] [expr {int($x)}] [expr {int($y)}]]
+}
+
+# Columns: the taps of each half (south and north of the spine) in groups of at most column_size within column_span
+# um, each group under a column driver on the spine at the group's mean x (moved off a macro on the spine)
+set column_size 4
+set column_span 800
+set tap_driver [dict create]
+set column_index 0
+foreach half {south north} offset {-5 5} {
+    set half_places {}
+    foreach place $tap_places {
+        if {($half eq "south") == ([lindex $place 2] < $spine_y)} {
+            lappend half_places $place
+        }
+    }
+    foreach group [split_regions $half_places $column_size $column_span] {
+        lassign [centre $group] x y
+        set y [expr {$spine_y + $offset * $dbu}]
+        foreach box $::macro_boxes {
+            lassign $box x_min y_min x_max y_max
+            if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+                set x [expr {$x - $x_min < $x_max - $x ? $x_min - 5 * $dbu : $x_max + 5 * $dbu}]
+            }
+        }
+        set root [expr {$x < $root_x ? $root_west : $root_east}]
+        set column_net [trunk_cell $column_master trunk_column_$column_index $x $y $root]
+        foreach place $group {
+            dict set tap_driver [lindex $place 0] $column_net
+        }
+        incr column_index
+    }
+}
+puts "cts: $column_index column drivers"
+
+set gate_units [lmap gate $gates {regsub {^u_(.*)_gate/.*$} [$gate getName] {\1}}]
+set balance_points {}
+set taps {}
+set tap_index 0
+foreach region $regions place $tap_places {
+    lassign $place index x y
+    set tap_name trunk_tap_$tap_index
+    set tap_net [trunk_cell $tap_master $tap_name $x $y [dict get $tap_driver $index]]
+    lappend taps [list $tap_name $tap_net [expr {int($x)}] [expr {int($y)}]]
+    set cluster_index 0
+    foreach point $region {
+        lassign [lindex $clusters [lindex $point 0]] kind unit cluster_sinks
+        lassign [centre $cluster_sinks] cx cy
+        if {$kind eq "sram"} {
+            set iterm [lindex $cluster_sinks 0 0]
+            set sram [string map {/ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+            set sram_net [trunk_cell $buffer_master clock_$sram $cx $cy $tap_net]
+            $iterm disconnect
+            $iterm connect $sram_net
+            lappend balance_points [list clock_$sram A [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        } elseif {$kind eq "registers"} {
+            set name clock_${tap_name}_registers_$cluster_index
+            set driver_net [trunk_cell $buffer_master $name $cx $cy $tap_net]
+            set pins [hang_leaf ${tap_name}_registers_$cluster_index $driver_net $cluster_sinks]
+            lappend balance_points [list $name A $pins]
+        } else {
+            set gate [lindex $gates [lsearch -exact $gate_units $unit]]
+            set name ${tap_name}_${unit}_gate_$cluster_index
             set clone [odb::dbInst_create $block $gate_master $name]
-            $clone setLocation [expr {int($x)}] [expr {int($y)}]
+            $clone setLocation [expr {int($cx)}] [expr {int($cy)}]
             $clone setPlacementStatus PLACED
             foreach pin {GATE SCE} {
                 [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
             [$clone findITerm CLK] connect $tap_net
-            set gated_net [odb::dbNet_create $block ${tap_name}_${unit}_clk_$cluster]
+            set gated_net [odb::dbNet_create $block ${tap_name}_${unit}_clk_$cluster_index]
             $gated_net setSigType CLOCK
             [$clone findITerm GCLK] connect $gated_net
-            set pins [hang_leaf ${tap_name}_${unit}_$cluster $gated_net $cluster_sinks]
+            set pins [hang_leaf ${tap_name}_${unit}_$cluster_index $gated_net $cluster_sinks]
             lappend balance_points [list $name CLK $pins]
-            incr cluster
         }
+        incr cluster_index
     }
+    incr tap_index
 }
+puts "cts: [llength $taps] taps, [llength $balance_points] groups"
 
 # Remove the original gates, which now drive nothing
 foreach gate $gates {

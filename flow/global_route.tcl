@@ -127,6 +127,8 @@ close $map
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# The clock tree's insertion delay on the global route, between the tree stage's estimate and the routed extraction
+report_clock_latency -clocks core_clk -scenes slow -digits 3
 report_checks -path_delay max -group_path_count 10 -format end > $build/reports/5_1_timing_before_antennas.txt
 report_checks -path_delay max -fields {slew capacitance fanout} -digits 3 >> $build/reports/5_1_timing_before_antennas.txt
 report_checks -path_delay min -fields {slew capacitance fanout} -digits 3 >> $build/reports/5_1_timing_before_antennas.txt

@@ -63,15 +63,15 @@ proc strongest_master {master} {
     return NULL
 }
 
-# Does the net drive the trunk's own inverters (trunk_*: the pin, root, column and tap levels; not the gate clones at
-# the taps, which are sdlclkp cells)? In trial f10 a clkbuf_16 split on the root and column nets drove the next level's
-# 850 um or so of met5 in up to 0.9 ns, and took the latest sink from 4.601 to 5.419 ns and the port registers' skew
-# over its limit, so such nets are never split.
+# Does the net drive the trunk's own cells (trunk_*: the pin and root inverters, the column and tap buffers; not the
+# gate clones and cluster buffers below the taps)? In trial f10 a clkbuf_16 split on the root and column nets drove
+# the next level's 850 um or so of met5 in up to 0.9 ns, and took the latest sink from 4.601 to 5.419 ns and the port
+# registers' skew over its limit, so such nets are never split.
 proc drives_trunk {db_net} {
     foreach iterm [$db_net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isOutputSignal] && [string match trunk_* [$inst getName]] &&
-            [string match *clkinv* [[$inst getMaster] getName]]} {
+            [regexp {__(clkinv|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
             return 1
         }
     }

@@ -711,3 +711,13 @@ something.
      - DRC pending; 0 antenna nets; 0 slew pins
      -
      - :doc:`f15_final_eco`
+   * - c09 tree stage with taps placed from the sinks and column buffers on the spine (trials a to d), and trial g1 (tree and global route stages), on r11's placed database
+     - this row's commit
+     - tree stage; g1 to global route
+     - -2.971 at global route (g1)
+     -
+     - +0.023 at global route (g1)
+     - 1,446 at global route (g1)
+     -
+     -
+     - :doc:`c09_sink_placed_taps`
