@@ -144,14 +144,34 @@ set root_west [trunk_cell $inverter_master trunk_root_west [expr {$root_x - 10 *
 set root_east [trunk_cell $inverter_master trunk_root_east [expr {$root_x + 10 * $dbu}] $spine_y $net]
 
 # Split a group of sinks into parts of at most limit sinks and span um
-# The span is the half perimeter of the box around the sinks; a part of leaf_min sinks or fewer is not split further.
+# The span is the half perimeter of the box around the sinks; a part of leaf_min sinks or fewer may span one and a half
+# times as much. Without that bound, run r13's latest sink hung on a leaf of 8 read-data registers along the W0 SRAM
+# whose net ran 1,102 um on met1 and met2 (0.535 ns from the leaf buffer's input to the pin, on the kit's extraction).
+# A part whose box reaches more than 5 um into a macro in both directions is split too, down to single sinks: its wires
+# would go round the macro. In trial g1f (record c09) a leaf of 8 registers below and above the W0 SRAM, 468 um apart
+# on its box, and one round the P0 SRAM's corner took their earliest and latest sinks 0.8 ns apart on the global route.
+proc crosses_macro {items} {
+    set x_values [lsort -integer [lmap item $items {lindex $item 1}]]
+    set y_values [lsort -integer [lmap item $items {lindex $item 2}]]
+    set margin [expr {5 * $::dbu}]
+    foreach box $::macro_boxes {
+        lassign $box x_min y_min x_max y_max
+        set overlap_x [expr {min([lindex $x_values end], $x_max) - max([lindex $x_values 0], $x_min)}]
+        set overlap_y [expr {min([lindex $y_values end], $y_max) - max([lindex $y_values 0], $y_min)}]
+        if {$overlap_x > $margin && $overlap_y > $margin} {
+            return 1
+        }
+    }
+    return 0
+}
 proc split_span {sinks limit span} {
     set parts {}
     foreach part [split_sinks $sinks $limit] {
         set x_values [lsort -integer [lmap sink $part {lindex $sink 1}]]
         set y_values [lsort -integer [lmap sink $part {lindex $sink 2}]]
         set width [expr {[lindex $x_values end] - [lindex $x_values 0] + [lindex $y_values end] - [lindex $y_values 0]}]
-        if {[llength $part] <= $::leaf_min || $width <= $span * $::dbu} {
+        if {[llength $part] == 1 || (($width <= $span * $::dbu ||
+            ([llength $part] <= $::leaf_min && $width <= 1.5 * $span * $::dbu)) && ![crosses_macro $part])} {
             lappend parts $part
             continue
         }
@@ -229,10 +249,12 @@ dict for {unit unit_sinks} $by_unit {
 puts "cts: [llength $clusters] clusters"
 
 # Regions: the clusters' centres halved along the longer side until a region holds at most region_size clusters
-# within region_span um (half perimeter); each region gets a tap at its centre.
+# within region_span um (half perimeter) and reaches into no macro (crosses_macro); each region gets a tap at its
+# centre. The column groups below use the same halving without the macro test, since column nets reach the taps
+# through the macro gaps by design.
 set region_size 12
 set region_span 400
-proc split_regions {points limit span} {
+proc split_regions {points limit span {check_macros 1}} {
     set count [llength $points]
     if {$count <= 1} {
         return [list $points]
@@ -241,14 +263,14 @@ proc split_regions {points limit span} {
     set y_values [lsort -integer [lmap point $points {lindex $point 2}]]
     set width [expr {[lindex $x_values end] - [lindex $x_values 0]}]
     set height [expr {[lindex $y_values end] - [lindex $y_values 0]}]
-    if {$count <= $limit && $width + $height <= $span * $::dbu} {
+    if {$count <= $limit && $width + $height <= $span * $::dbu && !($check_macros && [crosses_macro $points])} {
         return [list $points]
     }
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $points]
     set cut [expr {$count / 2}]
-    return [concat [split_regions [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
-        [split_regions [lrange $sorted $cut end] $limit $span]]
+    return [concat [split_regions [lrange $sorted 0 [expr {$cut - 1}]] $limit $span $check_macros] \
+        [split_regions [lrange $sorted $cut end] $limit $span $check_macros]]
 }
 set points {}
 set index 0
@@ -278,9 +300,10 @@ foreach region $regions {
 }
 
 # Columns: the taps of each half (south and north of the spine) in groups of at most column_size within column_span
-# um, each group under a column driver on the spine at the group's mean x (moved off a macro on the spine)
+# um, each group under a column driver on the spine at the group's mean x (moved off a macro on the spine). With groups
+# of 800 um, run r13's latest sink sat below a column buffer whose net ran 2,177 um to the south macro gap (0.890 ns).
 set column_size 4
-set column_span 800
+set column_span 500
 set tap_driver [dict create]
 set column_index 0
 foreach half {south north} offset {-5 5} {
@@ -290,7 +313,7 @@ foreach half {south north} offset {-5 5} {
             lappend half_places $place
         }
     }
-    foreach group [split_regions $half_places $column_size $column_span] {
+    foreach group [split_regions $half_places $column_size $column_span 0] {
         lassign [centre $group] x y
         set y [expr {$spine_y + $offset * $dbu}]
         foreach box $::macro_boxes {

@@ -95,6 +95,11 @@ set allow_congestion [expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose \
     {*}[expr {$allow_congestion ? "-allow_congestion" : ""}]
 
+# Balance the core clock's groups on the route's parasitics (flow/clock_balance.tcl)
+estimate_parasitics -global_routing
+report_clock_latency -clocks core_clk -scenes slow -digits 3
+source flow/clock_balance.tcl
+
 # Write the congestion map: each gcell whose usage passes its capacity, by layer
 # The router's own report lists only some of them, and the map is read before detailed routing.
 set grid [$block getGCellGrid]

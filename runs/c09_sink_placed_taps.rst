@@ -126,6 +126,11 @@ threads.
        route's parasitics, ss)
      - 4.511 ns
      - 3.559 ns (``u_p0/p1_rdata[24]``)
+   * - core clock latency at ss on the global route, earliest to latest
+       (a second run of the global route stage, g1b, with the report at
+       ss; r11's figure is its fast-corner minimum)
+     - 4.511 ns latest
+     - 2.647 to 3.559 ns (earliest ``u_reference/phase_bits[239]``)
    * - global route overflow
      - 1,740 (met1 644, met2 170, met3 608, met4 75, met5 243)
      - 1,446 (met1 645, met2 147, met3 501, met4 31, met5 119)
@@ -141,7 +146,11 @@ their split levels; skew there 0.823 ns). With the same ratio from
 global route to routed extraction (1.02), g1's tree would come to about
 3.63 ns routed: still over the 3.5 ns limit, by less than r11's 4.608 by
 a factor of ten. This is an estimate from one pair of runs; the first
-routed run of the new tree calibrates it.
+routed run of the new tree calibrates it. The groups that the tree stage
+balanced to within 0.1 ns on its estimate spread over 0.911 ns on the
+global route: the reference generator's came out 0.5 ns earlier than
+estimated, and the latest, a cluster by the P0 SRAM, behind two delay
+buffers that the estimate had asked for.
 
 Per level on g1's tree stage estimate (rising edge, ss), the latest
 gated path: port 0.159 ns, pin inverter 0.446 (0.48 pF), root inverter
@@ -150,15 +159,100 @@ clone 0.320, leaf buffer 0.250. The root and column levels take most;
 their input slews (0.43 to 0.51 ns) come from the 2.8 mm pin net and the
 1.6 mm spine halves.
 
+The new tree routed (run r13, first look)
+-----------------------------------------
+
+Run r13 (``make signoff`` from a clean clone of 37a0704) routed this tree.
+Its tree and global route stages came out as g1's (the same balancing
+target, 478 delay buffers, 1,446 overflows, the same latencies). On its
+first routed database (``5_3_eco_antennas.odb``, after the detailed route
+and the first antenna round), with the kit's max extraction of it
+(``flow/closure_extract.tcl`` in a scratch folder) and
+``scripts/clock_report.tcl``: core clock insertion 2.967 to 3.809 ns at
+ss, skew 0.843 ns (r11 at the same point, on ``5_3_eco.odb``: 3.785 to
+4.608 ns, 0.823 ns). The global route had read 3.559 ns, so the routed
+ratio is 1.07 here against r11's 1.02. The latest sink's levels on the
+routed extraction: port 0.155 ns, pin inverter 0.460 (2,780 um, mostly
+met5 and met4), root 0.690 (1,710 um), column buffer 0.890 (its net
+2,177 um to taps in the south macro gap), tap buffer 0.463, one delay
+buffer 0.211, cluster buffer 0.230, leaf buffer 0.367 and its net 0.168
+(1,102 um on met1 and met2 to 8 read-data registers along the W0 SRAM).
+
+Balance on the global route (trials g1c to g1f)
+-----------------------------------------------
+
+A new step of the global route stage (``flow/clock_balance.tcl``) makes
+each group's chain again from the route's parasitics: it shortens the
+chains of late groups and lengthens those of early ones. Runs of the
+global route stage on g1's tree database, at 3 or 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Rule
+     - Delay buffers removed, added
+     - Sinks at ss after (ns), skew
+   * - g1c
+     - every group to the latest chainless group less 0.05 ns, in steps
+       of the median buffer; the script's own buffers not yet counted as
+       chain members
+     - 1, 1,291
+     - up to 3.773 (P0's clk1); met4 and met5 overflow 118 and 262
+   * - g1e
+     - a group's latest sink between the target less 0.25 ns and the
+       target less 0.05 ns; each chain's own step
+     - 7, 0
+     - 2.594 to 3.384, 0.790
+   * - g1f
+     - as g1e, the lower bound on the group's earliest sink, 0.3 ns
+     - 8, 308
+     - 2.594 to 3.384, 0.790; overflow met4 49, met5 95
+   * - g3
+     - g1f's rule on the tree of this commit (below), from r11's placed
+       database through the tree and global route stages
+     - 105, 1
+     - 2.615 to 3.310, 0.696 (before the step 2.708 to 3.668)
+
+The latencies in this table are OpenSTA's ``report_clock_latency`` at ss
+on the route's parasitics, whose minimum is the early (derated) arrival;
+the step now also prints the spread of the groups' sinks' late arrivals,
+as the clock report measures them.
+
+The latest group before balancing, the cluster by P0, had two delay
+buffers of 0.3 ns each that the tree stage's estimate had asked for;
+g1e removed them. g1f's earliest sinks stay early because their own
+groups are wide: ``u_w1/p1_addr_q[8]`` shares a leaf of 8 registers round
+the P0 SRAM's corner with the group's latest sink, and another leaf holds
+8 registers below and above the W0 SRAM, 468 um apart on its box.
+
+Leaves and regions round macros, shorter column nets (trial g3)
+----------------------------------------------------------------
+
+r13's latest routed sink and g1f's early groups point to three changes
+in the tree stage, all in this commit: a cluster, leaf or tap region
+whose box reaches more than 5 um into a macro in both directions is split
+(``crosses_macro``), down to single sinks; a part of 8 sinks or fewer may
+span at most one and a half times the span limit (it had no bound); and
+column groups span at most 500 um instead of 800. Trial g2 (the macro
+rule alone) stopped in its tree stage when ``flow/cts.tcl`` was edited
+under it, and left no result. Trial g3 (all three, at 3 threads): 759
+clusters, 165 tap regions, 78 column buffers; balancing target 3.298 ns
+on the tree stage's estimate (g1 3.187), 533 delay buffers; on the global
+route before the balance step the latest sink read 3.668 ns (P1's
+``clk0``), and after it 3.310 ns. The tree stage's target rose since the
+roots now drive 78 column buffers; the global route's spread narrowed.
+
 What follows
 ------------
 
-- This commit makes d2's tree the tree stage (``flow/cts.tcl``); the
+- Commit 37a0704 made d2's tree the tree stage (``flow/cts.tcl``); the
   closure, timing and final ECO stages recognize its ``clkbuf_16``
   column and tap cells as trunk cells (``drives_trunk``), and the global
-  route stage now prints the core clock's latency at ss on its
-  parasitics.
-- Not yet run on the new tree: detailed routing, the later stages and
-  sign-off. The clock report on its routed extraction is the measure.
+  route stage prints the core clock's latency at ss on its parasitics.
+  Run r13 routes that commit.
+- This commit adds g3's tree changes and the balance step of the global
+  route stage. No detailed route of them has been made yet; run r14
+  (a clean clone of this commit) is the first.
 - ``scripts/trunk_estimate.tcl`` (the floorplan's trunk estimate) still
   models the fixed tap rows.

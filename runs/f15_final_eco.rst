@@ -263,6 +263,6 @@ finish, GDS and ``signoff run --only slack,electrical,clocks,antenna
   are setup +0.069 ns and hold +0.034 ns (f17: +0.112 and +0.033; the
   trunk move shifts the arrivals of the two column pairs).
 * ``antenna``: pass. ``clocks``: pass.
-* DRC and LVS were started on f18's GDS after these results; the other
-  checks of the full command, the clock report and the rules script were
-  not run on f18.
+* ``signoff run --only drc,lvs -j 3`` on f18's GDS afterwards: both
+  pass. The other checks of the full command, the clock report and the
+  rules script were not run on f18.

@@ -703,14 +703,24 @@ something.
      - :doc:`f15_final_eco`
    * - f18 final ECO stage with repeaters round macros, diodes moved with their loads and the trunk move, on r11's timing-step result
      - this row's commit
-     - sign-off of slack, electrical, clocks and antenna; DRC and LVS started after
+     - sign-off of slack, electrical, clocks and antenna, then of DRC and LVS
      - +0.069 (sign-off)
      - 0
      - +0.034 (sign-off)
      - 1,740 at global route (r11's)
-     - DRC pending; 0 antenna nets; 0 slew pins
+     - 0 markers, LVS clean; 0 antenna nets; 0 slew pins
      -
      - :doc:`f15_final_eco`
+   * - r12 make signoff from a clean clone (stopped)
+     - 3b6aae0
+     - stopped in the repair stage (5_3) after 1 hour 16 minutes, to give the machine to r13; no result kept
+     -
+     -
+     -
+     - 1,740 at global route (as r11)
+     -
+     -
+     -
    * - c09 tree stage with taps placed from the sinks and column buffers on the spine (trials a to d), and trial g1 (tree and global route stages), on r11's placed database
      - this row's commit
      - tree stage; g1 to global route
