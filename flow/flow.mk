@@ -86,7 +86,8 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_5_detail_place.odb flow/cts.tcl flow/pa
 # Routing
 route: $(FLOW_BUILD)/5_2_route.odb
 
-$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/padding.tcl $(STAGE_DEPS)
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/clock_balance.tcl flow/padding.tcl \
+                                  $(STAGE_DEPS)
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG)/5_1_global_route.log
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl $(STAGE_DEPS)
