@@ -721,6 +721,26 @@ something.
      -
      -
      -
+   * - r13 make signoff from a clean clone (stopped)
+     - 37a0704
+     - stopped in the repair stage (5_3) after 1 hour 54 minutes, for r14; first routed database read by the clock report
+     - -2.971 at global route
+     -
+     - +0.023 at global route
+     - 1,446 at global route
+     -
+     -
+     - :doc:`c09_sink_placed_taps`
+   * - r14 make signoff from a clean clone (in progress when this row was written)
+     - 2da4e5a
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - c09 tree stage with taps placed from the sinks and column buffers on the spine (trials a to d), and trial g1 (tree and global route stages), on r11's placed database
      - this row's commit
      - tree stage; g1 to global route
