@@ -178,6 +178,16 @@ met5 and met4), root 0.690 (1,710 um), column buffer 0.890 (its net
 buffer 0.211, cluster buffer 0.230, leaf buffer 0.367 and its net 0.168
 (1,102 um on met1 and met2 to 8 read-data registers along the W0 SRAM).
 
+The trunk rule on that database (``scripts/check_rules.py``): 3,635
+wire segments off met4 and met5 on 1,308 trunk nets (r11's final
+database: 8,671 on 3,525), besides 2,433 exempt pin landings. By net
+kind (a one-off odb script over the rule script's own functions, not
+committed): tap nets 1,356 segments (9,721 um), gate clone to leaf
+buffer nets 735, delay chains 658, cluster buffer to leaf buffer nets
+415, column nets 334 (4,121 um), pin and root nets 96; on met2 1,689,
+met3 1,116, met1 790. The padding rule read 665 occupied gaps there, on
+a database before the later stages' legalization.
+
 Balance on the global route (trials g1c to g1f)
 -----------------------------------------------
 
