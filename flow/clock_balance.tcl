@@ -11,7 +11,9 @@
 
 set balance_margin 0.05
 set balance_window 0.3
-set balance_rounds 2
+# Three rounds: in trial g5 (record c09) a second round's changes were left unchecked, and its sinks spread over
+# 0.535 ns where the groups had come within 0.4 ns in the first
+set balance_rounds 3
 set balance_delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 
 proc balance_groups {} {

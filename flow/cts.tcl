@@ -9,7 +9,6 @@ set inverter_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set column_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 
@@ -180,45 +179,34 @@ proc split_span {sinks limit span} {
     return $parts
 }
 
-# Hang leaf buffers below a cluster driver
-# The cluster's gate clone (or the buffer in place of a gate) drives only leaf buffers beside it, because a clone is too
-# weak at ss to drive the registers. In run r02 each cluster of up to 32 registers had one leaf buffer, and the clock-pin
-# slew at tt passed 150 ps at 4,349 of 11,036 pins, at 57 of the 58 leaves whose sinks spanned 600 um or more and at 83
-# of the 111 spanning 300 to 600 um (runs/leaf_slew_r02.txt). Now a cluster whose registers span more than 400 um is
-# halved (more clusters on the tap), and a leaf whose registers span more than 300 um is halved below the same driver,
-# down to 8 registers. Trials on r03's placement, judged by clock-pin slew at ss on placement parasitics (record c05):
-# pins over 250 ps fell from 3,073 to 143, and the balancing target stayed at 3.785 ns against 3.778. Splitting leaves
-# alone raised the target to 4.067 ns, since each clone then drives more; trial c04's smaller clusters everywhere put
-# two and a half times the load on the taps and drove the balancing chains away.
-# Trial e02's routed leaves on r04 still broke the tt limit at 660 pins, so leaves are now halved above 24
-# registers or 200 um. Each gated leaf gets a clone of its own beside it, since a clone that drives several leaves is
-# the slow part of its branch; trial c06 on r05's placement put the latest group before balancing at 3.902 ns against
-# 3.891 ns with the old sizes.
-set cluster_size 32
-set cluster_span 400
+# Hang a group's sinks directly on its driver
+# Run r13 and trials up to g3 (record c09) had two levels below each tap: a gate clone or cluster buffer, then leaf
+# buffers of up to 24 registers within 200 um beside it, as runs r02 to r11 had. The clone or buffer with its leaves
+# took 0.5 to 0.6 ns of the latest sink's path, and their short nets were 1,150 of r13's 3,635 segments off met4 and
+# met5. Now a gate clone drives at most gate_size registers within gate_span um, and a cluster buffer (clkbuf_16) at
+# most leaf_size registers within leaf_span um, each directly. Trial g4's clones of 12 registers within 120 um left
+# 6,418 register clock pins over 130 ps at tt on the tree stage's estimate (worst 0.20 ns); g5's clones of 8 within
+# 80 um left 425 (worst 0.16 ns, against 297 and 0.15 ns for g3's leaves), and the latest sink on the global route at
+# 3.162 ns against g3's 3.310 ns.
+set gate_size 8
+set gate_span 80
 set leaf_size 24
 set leaf_span 200
 set leaf_min 8
 set balance_points {}
-proc hang_leaf {name driver_net sinks} {
+proc hang_direct {driver_net sinks} {
     set pins {}
-    set index 0
-    foreach part [split_span $sinks $::leaf_size $::leaf_span] {
-        lassign [centre $part] x y
-        set leaf_net [trunk_cell $::leaf_master clock_leaf_${name}_$index $x $y $driver_net]
-        foreach sink $part {
-            set iterm [lindex $sink 0]
-            $iterm disconnect
-            $iterm connect $leaf_net
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        }
-        incr index
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $driver_net
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
     return $pins
 }
 
-# Clusters: the registers of each gated unit in leaves of at most leaf_size and leaf_span, each under a clone of the
-# unit's gate; the ungated registers in clusters of at most cluster_size and cluster_span, each under a buffer; each
+# Clusters: the registers of each gated unit in groups of at most gate_size within gate_span, each under a clone of
+# the unit's gate; the ungated registers in groups of at most leaf_size within leaf_span, each under a buffer; each
 # SRAM clock pin alone, under a buffer beside it.
 set by_unit [dict create]
 set clusters {}
@@ -236,9 +224,9 @@ foreach sink $sinks {
 }
 dict for {unit unit_sinks} $by_unit {
     if {$unit eq "ungated"} {
-        set parts [split_span $unit_sinks $cluster_size $cluster_span]
-    } else {
         set parts [split_span $unit_sinks $leaf_size $leaf_span]
+    } else {
+        set parts [split_span $unit_sinks $gate_size $gate_span]
     }
     foreach part $parts {
         if {[llength $part] > 0} {
@@ -249,10 +237,11 @@ dict for {unit unit_sinks} $by_unit {
 puts "cts: [llength $clusters] clusters"
 
 # Regions: the clusters' centres halved along the longer side until a region holds at most region_size clusters
+# (16: a clone's clock input is 4 fF, a buffer's 7.5 fF, so a tap's load is mostly its wire)
 # within region_span um (half perimeter) and reaches into no macro (crosses_macro); each region gets a tap at its
 # centre. The column groups below use the same halving without the macro test, since column nets reach the taps
 # through the macro gaps by design.
-set region_size 12
+set region_size 16
 set region_span 400
 proc split_regions {points limit span {check_macros 1}} {
     set count [llength $points]
@@ -355,7 +344,7 @@ foreach region $regions place $tap_places {
         } elseif {$kind eq "registers"} {
             set name clock_${tap_name}_registers_$cluster_index
             set driver_net [trunk_cell $buffer_master $name $cx $cy $tap_net]
-            set pins [hang_leaf ${tap_name}_registers_$cluster_index $driver_net $cluster_sinks]
+            set pins [hang_direct $driver_net $cluster_sinks]
             lappend balance_points [list $name A $pins]
         } else {
             set gate [lindex $gates [lsearch -exact $gate_units $unit]]
@@ -370,7 +359,7 @@ foreach region $regions place $tap_places {
             set gated_net [odb::dbNet_create $block ${tap_name}_${unit}_clk_$cluster_index]
             $gated_net setSigType CLOCK
             [$clone findITerm GCLK] connect $gated_net
-            set pins [hang_leaf ${tap_name}_${unit}_$cluster_index $gated_net $cluster_sinks]
+            set pins [hang_direct $gated_net $cluster_sinks]
             lappend balance_points [list $name CLK $pins]
         }
         incr cluster_index

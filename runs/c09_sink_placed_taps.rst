@@ -253,6 +253,51 @@ route before the balance step the latest sink read 3.668 ns (P1's
 ``clk0``), and after it 3.310 ns. The tree stage's target rose since the
 roots now drive 78 column buffers; the global route's spread narrowed.
 
+One level below the taps (trials g4 and g5)
+-------------------------------------------
+
+The gate clone (or cluster buffer) with the leaf buffers beside it took
+0.5 to 0.6 ns of r13's latest routed sink, and the nets between them were
+1,150 of its trunk-rule segments. Trials g4 and g5 hang the registers
+directly on the clone or buffer (copies of ``flow/cts.tcl`` with the
+sizes from the environment, not committed; tree and global route stages
+on r11's placement at 3 threads, regions of at most 16 groups). Clock-pin
+slew at tt is counted on the tree stage's placement estimate (an OpenSTA
+script with a 130 ps limit, register clock pins only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Groups, taps, column buffers
+     - Target at the tree stage; delay buffers
+     - Sinks after the balance step (ns), skew
+     - Clock pins over 130 ps at tt (worst)
+   * - g3 (leaves)
+     - 759, 165, 78
+     - 3.298 ns; 533
+     - 2.890 to 3.310, 0.420
+     - 297 (0.15 ns)
+   * - g4: clones of at most 12 registers within 120 um, cluster
+       buffers of at most 24 within 200 um
+     - 1,317, 215, 82
+     - 3.115 ns; 744
+     - 2.860 to 3.196, 0.336
+     - 6,418 (0.20 ns)
+   * - g5: clones of at most 8 within 80 um
+     - 1,678, 217, 85
+     - 3.067 ns; 530
+     - 2.627 to 3.162, 0.535
+     - 425 (0.16 ns)
+
+The g3 figures of this table are r14's (the same tree on the same
+placement). g4's clones are too weak for 12 registers at tt. g5 keeps the
+clock-pin slew near g3's, which the final ECO stage's splits then take
+below the limit, and takes the latest sink 0.15 ns below g3's; its
+skew came out of a second balance round whose changes were not checked
+again, so the step now runs three rounds. With r13's routed ratio (1.07),
+g5's latest sink would route at about 3.38 ns.
+
 What follows
 ------------
 
@@ -261,8 +306,9 @@ What follows
   column and tap cells as trunk cells (``drives_trunk``), and the global
   route stage prints the core clock's latency at ss on its parasitics.
   Run r13 routes that commit.
-- This commit adds g3's tree changes and the balance step of the global
-  route stage. No detailed route of them has been made yet; run r14
-  (a clean clone of this commit) is the first.
+- Commit 84c394b added g3's tree changes and the balance step of the
+  global route stage; run r14 (a clean clone of 2da4e5a) is their first
+  detailed route. The commit after it makes g5's single level below the
+  taps the tree stage, with three balance rounds; no run has routed it.
 - ``scripts/trunk_estimate.tcl`` (the floorplan's trunk estimate) still
   models the fixed tap rows.
