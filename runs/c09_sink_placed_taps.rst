@@ -295,8 +295,12 @@ placement). g4's clones are too weak for 12 registers at tt. g5 keeps the
 clock-pin slew near g3's, which the final ECO stage's splits then take
 below the limit, and takes the latest sink 0.15 ns below g3's; its
 skew came out of a second balance round whose changes were not checked
-again, so the step now runs three rounds. With r13's routed ratio (1.07),
-g5's latest sink would route at about 3.38 ns.
+again, so the step now runs three rounds. Trial g5b ran the global route
+stage of commit 99826e1 (three rounds) on g5's tree database: sinks at
+2.853 to 3.162 ns at ss on the route, skew 0.309 ns, after 8 delay
+buffers removed and 153 added; overflow 1,507 (met1 650, met2 138, met3
+565, met4 101, met5 53). With r13's routed ratio (1.07), g5's latest
+sink would route at about 3.38 ns: an estimate until a run routes it.
 
 What follows
 ------------
