@@ -253,6 +253,23 @@ route before the balance step the latest sink read 3.668 ns (P1's
 ``clk0``), and after it 3.310 ns. The tree stage's target rose since the
 roots now drive 78 column buffers; the global route's spread narrowed.
 
+g3's tree routed (run r14, first look)
+--------------------------------------
+
+Run r14 (``make signoff`` from a clean clone of 2da4e5a, g3's tree with
+two balance rounds) reproduced g3's tree and global route (sinks at
+2.890 to 3.310 ns on the route; overflow 1,558: met1 691, met2 147, met3
+605, met4 46, met5 69) and was stopped after its detailed route and first
+antenna round, for run r15. On ``5_3_eco_antennas.odb`` with the kit's
+max extraction (``flow/closure_extract.tcl`` in a scratch folder) and
+``scripts/clock_report.tcl``: insertion 2.872 to 3.608 ns at ss, skew
+0.736 ns; registers 3.038 to 3.608 ns, the SRAM clock pins 2.872 to
+3.487 ns (r13: 2.967 to 3.809 ns, 0.843 ns). The routed latest sink is
+1.09 times its route figure. Its levels: root 0.663 ns, column buffer
+0.714, tap buffer 0.618 (709 um of net in the reference generator), gate
+clone 0.456, leaf buffer 0.341 and its net 0.013. The earliest sink is an
+SRAM clock pin behind one delay buffer that the balance step left.
+
 One level below the taps (trials g4 and g5)
 -------------------------------------------
 
@@ -299,8 +316,9 @@ again, so the step now runs three rounds. Trial g5b ran the global route
 stage of commit 99826e1 (three rounds) on g5's tree database: sinks at
 2.853 to 3.162 ns at ss on the route, skew 0.309 ns, after 8 delay
 buffers removed and 153 added; overflow 1,507 (met1 650, met2 138, met3
-565, met4 101, met5 53). With r13's routed ratio (1.07), g5's latest
-sink would route at about 3.38 ns: an estimate until a run routes it.
+565, met4 101, met5 53). With r14's routed ratio (1.09), g5's latest
+sink would route at about 3.45 ns: an estimate until a run routes it.
+Run r15 (a clean clone of f896130) is that run.
 
 What follows
 ------------
@@ -311,8 +329,12 @@ What follows
   route stage prints the core clock's latency at ss on its parasitics.
   Run r13 routes that commit.
 - Commit 84c394b added g3's tree changes and the balance step of the
-  global route stage; run r14 (a clean clone of 2da4e5a) is their first
-  detailed route. The commit after it makes g5's single level below the
-  taps the tree stage, with three balance rounds; no run has routed it.
+  global route stage; run r14 routed them (above). Commit 99826e1 makes
+  g5's single level below the taps the tree stage, with three balance
+  rounds; run r15 is its first route.
+- Open on the routed tree: the SRAM clock pins arrive early on the
+  routed extraction (r14: 2.872 ns against 3.038 ns for the earliest
+  register), and the tap and column levels still take 0.6 to 0.7 ns each
+  where their nets run 700 to 2,200 um.
 - ``scripts/trunk_estimate.tcl`` (the floorplan's trunk estimate) still
   models the fixed tap rows.

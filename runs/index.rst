@@ -731,8 +731,18 @@ something.
      -
      -
      - :doc:`c09_sink_placed_taps`
-   * - r14 make signoff from a clean clone (in progress when this row was written)
+   * - r14 make signoff from a clean clone (stopped)
      - 2da4e5a
+     - stopped after its detailed route and first antenna round (1 hour 17 minutes), for r15; routed clock figures read from that database
+     -
+     -
+     - +0.067 at global route
+     - 1,558 at global route
+     -
+     -
+     - :doc:`c09_sink_placed_taps`
+   * - r15 make signoff from a clean clone (in progress when this row was written)
+     - f896130
      -
      -
      -
