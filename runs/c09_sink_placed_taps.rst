@@ -265,7 +265,8 @@ max extraction (``flow/closure_extract.tcl`` in a scratch folder) and
 ``scripts/clock_report.tcl``: insertion 2.872 to 3.608 ns at ss, skew
 0.736 ns; registers 3.038 to 3.608 ns, the SRAM clock pins 2.872 to
 3.487 ns (r13: 2.967 to 3.809 ns, 0.843 ns). The routed latest sink is
-1.09 times its route figure. Its levels: root 0.663 ns, column buffer
+1.09 times its route figure. The trunk rule there: 4,216 segments off
+met4 and met5 on 1,419 trunk nets (r13 3,635 on 1,308). Its levels: root 0.663 ns, column buffer
 0.714, tap buffer 0.618 (709 um of net in the reference generator), gate
 clone 0.456, leaf buffer 0.341 and its net 0.013. The earliest sink is an
 SRAM clock pin behind one delay buffer that the balance step left.
