@@ -609,17 +609,31 @@ wiring and blocked for routing outside the macros, except for 2 um
 pin-access strips beyond each macro's top and bottom edges. Every cell with
 five or more signal pins has one site of padding on each side.
 
-The core clock trunk is built by ``flow/cts.tcl`` from ``clkinv_16``
-cells and runs on met4 and met5. An inverter at the south-west pin drives
-two root inverters near the centre, each root drives the column inverters
-on its half of the middle band, and each column drives the taps in the
-three bands and the macro rows' gaps above and below it. Each tap drives
-a clock buffer for every SRAM pin near it, a ``clkbuf_16`` cluster driver
-for each group of up to 32 ungated registers within 400 um, and a clone of
-the unit's ``sdlclkp_4`` gate for each gated leaf. Leaves are ``clkbuf_16``
-cells with at most 24 registers within 200 um. The early groups then get
-chains of ``clkbuf_2`` cells, so that every group arrives within 0.1 ns of
-the latest. The fabric clock's tree is built by the tree builder.
+The core clock trunk is built by ``flow/cts.tcl`` and runs on met4 and
+met5. A ``clkinv_16`` at the south-west pin drives two ``clkinv_16`` roots
+near the centre of the spine (the middle band's centre line); each root
+drives the column buffers (``clkbuf_16``) on its half of the spine, and
+each column buffer drives up to four tap buffers (``clkbuf_16``) within
+500 um. The taps are placed from the sinks, not in fixed rows: the sinks
+are first grouped (a clone of the unit's ``sdlclkp_4`` gate for at most 8
+gated registers within 80 um, a ``clkbuf_16`` cluster buffer for at most
+24 ungated registers within 200 um, a ``clkbuf_16`` beside each SRAM clock
+pin), the groups are then halved by location into regions of at most 16
+within 400 um, and each region gets a tap at its centre. No group or
+region reaches round a macro. Each gate clone and cluster buffer drives
+its registers directly. The early groups get chains of ``clkbuf_2``
+cells on the tree stage's estimate, and the global route stage makes the
+chains again on its own parasitics (``flow/clock_balance.tcl``), so that
+every group's sinks arrive within 0.3 ns of the latest group's without
+its chain. The fabric clock's tree is built by the tree builder. The
+structure and its trials are in record ``runs/c09_sink_placed_taps.rst``;
+its first routed run is r15, and the earlier version routed in r14 read
+2.872 to 3.608 ns and 0.736 ns of skew at ss on the kit's extraction of
+its first routed database.
+
+The tree of runs r05 to r11, whose breakdown follows, had fixed rows of
+``clkinv_16`` taps, each driving up to 55 cluster drivers, with leaf
+buffers below the gate clones and cluster drivers.
 
 The floorplan estimate of 2.78 ns from the pin to the flops at ss counted
 only the wire along the path. Each trunk level also drives its side
