@@ -344,7 +344,7 @@ FFT bin kb is built from the registers ``ZC_ROOT`` (q), ``ZC_LENGTH`` (N,
 odd) and ``PN_SEED``. With the signed bin ``k = kb`` for kb < 1024 and
 ``kb - 2048`` otherwise, and ``kk = k - nb``:
 
-* bins with kk = 0 or |kk| > (N - 1) / 2 are zero,
+* bins with ``kk = 0`` or ``|kk| > (N - 1) / 2`` are zero,
 * otherwise the Zadoff-Chu index is ``z = kk + (N - 1) / 2``,
   ``u = (q z (z + 1) / 2) mod N`` and the rotation index is
   ``k_ref = floor((4096 u + N) / (2 N)) mod 2048``,
