@@ -743,14 +743,14 @@ something.
      - :doc:`c09_sink_placed_taps`
    * - r15 make signoff from a clean clone (in progress when this row was written)
      - f896130
+     - global route done (sinks at 2.853 to 3.162 ns at ss on the route, skew 0.309 ns); detailed route running
      -
      -
      -
+     - 1,507 at global route
      -
      -
-     -
-     -
-     -
+     - :doc:`c09_sink_placed_taps`
    * - c09 tree stage with taps placed from the sinks and column buffers on the spine (trials a to d), and trial g1 (tree and global route stages), on r11's placed database
      - this row's commit
      - tree stage; g1 to global route
