@@ -743,7 +743,7 @@ something.
      - :doc:`c09_sink_placed_taps`
    * - r15 make signoff from a clean clone (in progress when this row was written)
      - f896130
-     - global route done (sinks at 2.853 to 3.162 ns at ss on the route, skew 0.309 ns); detailed route running
+     - global route done (sinks at 2.853 to 3.162 ns at ss on the route, skew 0.309 ns); detailed route unfinished when this row was written
      -
      -
      -
