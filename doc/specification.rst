@@ -625,7 +625,14 @@ its registers directly. The early groups get chains of ``clkbuf_2``
 cells on the tree stage's estimate, and the global route stage makes the
 chains again on its own parasitics (``flow/clock_balance.tcl``), so that
 every group's sinks arrive within 0.3 ns of the latest group's without
-its chain. The fabric clock's tree is built by the tree builder. The
+its chain. The timing ECO and final ECO stages make the chains once more
+on the kit's extraction of the routed database, after their own clock
+splits and before their timing repair, with a window of 0.4 ns
+(``flow/clock_balance_routed.tcl``): a buffer is added or removed next
+to the group's pin, so that the trunk nets keep their routes (record
+``runs/c10_routed_clock_balance.rst``; on r14's first routed database it
+took the skew from 0.736 to 0.421 ns and left the latest sink where it
+was). The fabric clock's tree is built by the tree builder. The
 structure and its trials are in record ``runs/c09_sink_placed_taps.rst``;
 its first routed run is r15, and the earlier version routed in r14 read
 2.872 to 3.608 ns and 0.736 ns of skew at ss on the kit's extraction of

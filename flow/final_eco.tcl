@@ -453,6 +453,11 @@ dict for {net_name pin_names} $slow_pins {
 }
 report_stage fixed
 
+# The core clock's delay chains again, on the timing step's extraction, after this stage's clock splits
+# (flow/clock_balance_routed.tcl)
+source flow/clock_balance_routed.tcl
+report_stage balanced
+
 # Timing repair as in the timing step
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
 unset_case_analysis [get_ports scan_enable]

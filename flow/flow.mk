@@ -87,7 +87,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_5_detail_place.odb flow/cts.tcl flow/pa
 route: $(FLOW_BUILD)/5_2_route.odb
 
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/clock_balance.tcl flow/padding.tcl \
-                                  $(STAGE_DEPS)
+                                  flow/clock_groups.tcl $(STAGE_DEPS)
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG)/5_1_global_route.log
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl $(STAGE_DEPS)
@@ -145,6 +145,7 @@ $(FLOW_BUILD)/5_4_closure.odb: $(FLOW_BUILD)/5_3_eco.odb flow/closure.tcl flow/c
 timing-eco: $(FLOW_BUILD)/5_5_timing.odb
 
 $(FLOW_BUILD)/5_5_timing.odb: $(FLOW_BUILD)/5_4_closure.odb flow/timing_eco.tcl flow/closure_extract.tcl flow/padding.tcl \
+                              flow/clock_balance_routed.tcl flow/clock_groups.tcl \
                               flow/split_nets.tcl $(STAGE_DEPS)
 	pids=; for rules in max nom min; do \
 	    CLOSURE_INPUT=5_4_closure.odb CLOSURE_RULES=$$rules openroad -no_splash -no_init -exit -threads 4 \
@@ -159,6 +160,7 @@ $(FLOW_BUILD)/5_5_timing.odb: $(FLOW_BUILD)/5_4_closure.odb flow/timing_eco.tcl 
 final-eco: $(FLOW_BUILD)/5_6_final_eco.odb
 
 $(FLOW_BUILD)/5_6_final_eco.odb: $(FLOW_BUILD)/5_5_timing.odb flow/final_eco.tcl flow/closure_extract.tcl flow/padding.tcl \
+                                 flow/clock_balance_routed.tcl flow/clock_groups.tcl \
                                  flow/split_nets.tcl flow/antenna_rounds.tcl $(STAGE_DEPS)
 	pids=; for rules in max nom min; do \
 	    CLOSURE_INPUT=5_5_timing.odb CLOSURE_RULES=$$rules openroad -no_splash -no_init -exit -threads 4 \

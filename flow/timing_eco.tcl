@@ -87,6 +87,9 @@ if {![info exists ::env(ECO_SLEW)] || $::env(ECO_SLEW)} {
 set_case_analysis 0 [get_ports scan_enable]
 set_case_analysis 0 [get_ports test_mode]
 report_stage slew
+# The core clock's delay chains again, on this extraction, after the splits above (flow/clock_balance_routed.tcl)
+source flow/clock_balance_routed.tcl
+report_stage balanced
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
 unset_case_analysis [get_ports scan_enable]
 unset_case_analysis [get_ports test_mode]

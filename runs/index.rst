@@ -761,3 +761,13 @@ something.
      -
      -
      - :doc:`c09_sink_placed_taps`
+   * - c10 trial b1: core clock balance on the routed extraction (flow/clock_balance_routed.tcl) on r14's first routed database, then routed and extracted again
+     - this row's commit
+     - detailed route of the 218 new delay buffers (0 violations), kit's max extraction, clock report
+     -
+     -
+     -
+     - 1,558 at global route (r14's)
+     - 0 route violations
+     -
+     - :doc:`c10_routed_clock_balance`

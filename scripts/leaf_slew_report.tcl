@@ -1,8 +1,10 @@
 # Clock-pin slew of each leaf buffer of the core clock tree, at tt, against the spread of its sinks
 # Usage: ODB=build/flow/6_final.odb SDC=build/flow/6_final.sdc SPEF=build/signoff/full/parasitics/tt_025C_1v80.spef \
 #        openroad -no_splash -exit scripts/leaf_slew_report.tcl
-# One line a leaf buffer (clock_leaf_*): sink count, worst slew at its sinks, and the half perimeter of the box around
-# the buffer and its sinks; then the leaves grouped by that span in steps of 100 um.
+# One line a leaf driver, that is every cell whose output net reaches register or SRAM clock pins directly (a leaf
+# buffer of the older trees, a cluster buffer, gate clone, SRAM clock buffer or a later stage's split buffer): sink
+# count, worst slew at its sinks, and the half perimeter of the box around the driver and its sinks; then the leaves
+# grouped by that span in steps of 100 um.
 
 foreach name {ODB SDC SPEF} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
@@ -20,11 +22,19 @@ read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
 
 set leaves 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clock_leaf_* [$inst getName]]} {
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
         continue
     }
-    set net [[$inst findITerm X] getNet]
+    set inst NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+        }
+    }
+    if {$inst eq "NULL"} {
+        continue
+    }
     set worst 0.0
     set sinks 0
     set box [$inst getBBox]
@@ -33,12 +43,18 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {![$iterm isInputSignal]} {
             continue
         }
+        set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        if {![get_property $pin is_register_clock]} {
+            continue
+        }
         incr sinks
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
         set sink_box [[$iterm getInst] getBBox]
         set x0 [expr {min($x0, [$sink_box xMin])}]; set x1 [expr {max($x1, [$sink_box xMax])}]
         set y0 [expr {min($y0, [$sink_box yMin])}]; set y1 [expr {max($y1, [$sink_box yMax])}]
+    }
+    if {$sinks == 0} {
+        continue
     }
     set span [expr {(($x1 - $x0) + ($y1 - $y0)) / 1000.0}]
     puts [format "leaf %s sinks %d slew_ns %.3f span_um %.1f" [$inst getName] $sinks $worst $span]
@@ -48,7 +64,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr leaves
 }
 if {$leaves == 0} {
-    error "leaf_slew_report: no clock_leaf_* buffers in $::env(ODB)"
+    error "leaf_slew_report: no clock net reaches a register or SRAM clock pin in $::env(ODB)"
 }
 puts "span_um leaves mean_slew_ns max_slew_ns over_150ps"
 foreach bucket [lsort -integer [dict keys $count]] {
