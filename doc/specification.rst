@@ -625,8 +625,8 @@ its registers directly. The early groups get chains of ``clkbuf_2``
 cells on the tree stage's estimate, and the global route stage makes the
 chains again on its own parasitics (``flow/clock_balance.tcl``), so that
 every group's sinks arrive within 0.3 ns of the latest group's without
-its chain. The timing ECO and final ECO stages make the chains once more
-on the kit's extraction of the routed database, after their own clock
+its chain. The closure, timing ECO and final ECO stages make the chains
+once more on the kit's extraction of the routed database, after their own clock
 splits and before their timing repair, with a window of 0.4 ns
 (``flow/clock_balance_routed.tcl``): a buffer is added or removed next
 to the group's pin, so that the trunk nets keep their routes (record

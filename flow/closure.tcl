@@ -143,6 +143,12 @@ dict for {net_name corner} $clock_nets {
 puts "closure: $split clock buffers inserted, $trunk_skipped trunk nets left alone"
 report_stage split
 
+# The core clock's delay chains again, on the extraction, after the splits (flow/clock_balance_routed.tcl), so that
+# the full repair below sees the balanced arrivals; the timing and final ECO stages balance again on their own
+# extractions, since this stage routes every net again
+source flow/clock_balance_routed.tcl
+report_stage balanced
+
 # 3. Setup and hold
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100

@@ -130,7 +130,8 @@ CLOSURE_ROUNDS ?= 4
 closure: $(FLOW_BUILD)/5_4_closure.odb
 
 $(FLOW_BUILD)/5_4_closure.odb: $(FLOW_BUILD)/5_3_eco.odb flow/closure.tcl flow/closure_extract.tcl flow/antenna_rounds.tcl \
-                               flow/split_nets.tcl flow/padding.tcl $(STAGE_DEPS)
+                               flow/split_nets.tcl flow/padding.tcl flow/clock_balance_routed.tcl flow/clock_groups.tcl \
+                               $(STAGE_DEPS)
 	pids=; for rules in max nom min; do \
 	    CLOSURE_INPUT=5_3_eco.odb CLOSURE_RULES=$$rules openroad -no_splash -no_init -exit -threads 4 \
 	        flow/closure_extract.tcl > $(LOG)/5_4_extract_$$rules.log 2>&1 & pids="$$pids $$!"; \

@@ -82,12 +82,15 @@ Trial b1, at ss with the kit's max extraction:
 Decision
 --------
 
-The step runs in the timing ECO stage (``flow/timing_eco.tcl``) and in
-the final ECO stage (``flow/final_eco.tcl``), after each stage's clock
-splits and before its timing repair, so that setup and hold are repaired
-on the changed arrivals and the last clock change of the flow is
-balanced. Run r15 (commit f896130) was started before this change and
-does not have it.
+The step runs in the closure stage (``flow/closure.tcl``), the timing
+ECO stage (``flow/timing_eco.tcl``) and the final ECO stage
+(``flow/final_eco.tcl``), after each stage's clock splits and before its
+timing repair, so that setup and hold are repaired on the changed
+arrivals and the last clock change of the flow is balanced. In the
+closure stage, whose repair can also buffer, the step moves the groups
+the most; since that stage routes every net again, the two ECO stages
+balance again on their own extractions, where only sizing repairs
+setup.
 
 Not done
 --------
