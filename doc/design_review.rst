@@ -247,3 +247,27 @@ Trials c08 and t08 (record c08, on r07's placed database), change:
   was stopped; the stage is withdrawn. No trial routed every trunk pin
   to met4 by via stacks alone on this placement, so the clock-trunk rule
   stays open as well. Open.
+
+Record c09 (a new core clock tree: taps placed from the sinks, column
+buffers on the spine, gate clones and cluster buffers driving their
+registers directly, the delay chains made again on the global route) and
+runs r13 to r15, changes:
+
+* R14: the tree stage's balancing target fell from 3.949 to 3.067 ns and
+  its delay buffers from 2,505 to 530. On the first routed database with
+  the kit's max extraction: r13 2.967 to 3.809 ns (skew 0.843 ns), r14
+  2.872 to 3.608 ns (0.736 ns), r15 2.699 to 3.473 ns (0.775 ns), so the
+  insertion limit is met there for the first time and the skew is not.
+  The skew comes from the detailed router, which moves parts of the trunk
+  nets off the global router's layers by different amounts for different
+  groups. Open.
+
+Record c10 (the delay chains made again on the routed extraction,
+``flow/clock_balance_routed.tcl``), changes:
+
+* R14: trial b1 on r14's first routed database took the skew from 0.736
+  to 0.421 ns (0.400 ns predicted) with 218 delay buffers and a 10-minute
+  route of the changed nets; the latest sink stayed at 3.607 ns. The step
+  runs in the closure, timing ECO and final ECO stages; in run r15's
+  closure stage it read 2.694 to 3.472 ns and predicted 2.961 to 3.361 ns
+  after removing 41 and adding 335 delay buffers.

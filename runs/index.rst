@@ -742,15 +742,15 @@ something.
      -
      - :doc:`c09_sink_placed_taps`
    * - r15 make signoff from a clean clone (in progress when this row was written)
-     - f896130
-     - global route done (sinks at 2.853 to 3.162 ns at ss on the route, skew 0.309 ns); detailed route unfinished when this row was written
+     - f896130, moved to bbe20f6 in its detailed route stage
+     - closure stage running when this row was written; detailed route read 2.699 to 3.473 ns at ss on the kit's max extraction (skew 0.775 ns)
      -
      -
      -
      - 1,507 at global route
      -
      -
-     - :doc:`c09_sink_placed_taps`
+     - :doc:`c09_sink_placed_taps`, :doc:`c10_routed_clock_balance`
    * - c09 tree stage with taps placed from the sinks and column buffers on the spine (trials a to d), and trial g1 (tree and global route stages), on r11's placed database
      - this row's commit
      - tree stage; g1 to global route
