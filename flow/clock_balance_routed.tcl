@@ -14,7 +14,14 @@ set balance_margin 0.05
 set balance_window 0.4
 set balance_delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 set balance_prefix clock_rebalance
+# The new buffers are numbered on from an earlier stage's: run r15's timing ECO stage stopped when its first new
+# buffer took the closure stage's first name (odb::dbInst_create gave NULL)
 set balance_count 0
+foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+    if {[regexp "^${balance_prefix}_(\\d+)(_net)?\$" [$object getName] -> number]} {
+        set balance_count [expr {max($balance_count, $number + 1)}]
+    }
+}
 set balance_new {}
 source flow/clock_groups.tcl
 
@@ -84,6 +91,9 @@ foreach record $records {
         incr removed
     }
     for {set index $count} {$index < $wanted} {incr index} {
+        if {[[ord::get_db_block] findInst ${balance_prefix}_$balance_count] ne "NULL"} {
+            error "clock_balance_routed: ${balance_prefix}_$balance_count exists"
+        }
         balance_add $inst $pin
         incr added
     }
