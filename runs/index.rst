@@ -743,7 +743,7 @@ something.
      - :doc:`c09_sink_placed_taps`
    * - r15 make signoff from a clean clone (in progress when this row was written)
      - f896130, moved to bbe20f6 in its detailed route stage and to 75e1d59 after its closure stage
-     - timing ECO stage running when this row was written (its first try stopped on a buffer name, fixed in 75e1d59); closure stage's result read 2.909 to 3.420 ns at ss, skew 0.511 ns; detailed route read 2.699 to 3.473 ns at ss on the kit's max extraction (skew 0.775 ns); closure stage's balance step predicted 2.961 to 3.361 ns, setup +0.077 and hold +0.080 after its repair, on the extraction before its route
+     - final ECO stage running when this row was written (the timing ECO stage's first try stopped on a buffer name, fixed in 75e1d59); timing ECO result read 2.958 to 3.412 ns at ss, skew 0.454 ns, setup +0.305, hold +0.080 (the flow's kit extraction); closure stage's result 2.909 to 3.420 ns, skew 0.511 ns; detailed route read 2.699 to 3.473 ns at ss on the kit's max extraction (skew 0.775 ns); closure stage's balance step predicted 2.961 to 3.361 ns, setup +0.077 and hold +0.080 after its repair, on the extraction before its route
      -
      -
      -
