@@ -18,6 +18,7 @@ set stage_sdc flow/sdc/bootstrap_detector_func.sdc
 set stage_typical 1
 source flow/load.tcl
 source flow/met5_keepout.tcl
+source flow/eco_route.tcl
 set ::rule_padding_only 1
 source flow/padding.tcl
 set block [ord::get_db_block]
@@ -194,50 +195,16 @@ foreach inst [$block getInsts] {
 puts "closure: $new_cells new cells, $changed_cells resized or moved"
 global_route -end_incremental -allow_congestion
 
-# Route again from the guides
+# Route of the changes (flow/eco_route.tcl)
 # The first trials of this stage on r09 routed only the changed nets, keeping every other wire. That route stopped
 # with DRT-1231 (u_sync/sum_re[5]'s RESET_B without an access point, as in r09's last antenna rounds); with that net's
 # wires dropped it ran on, but from 26,682 violations its passes came down only to 9,599 after six, nearly all shorts
-# on met1 and met2, where the 438 new cells sat under wires that the router kept. So every wire is dropped, as in the
-# repair stage, and the router routes the whole block from the guides: the changed nets' from the incremental global
-# route above, the others' from the global route stage. Should a route still stop with DRT-1231, the named pin's net
-# loses its wires and the route runs again, up to closure_retries times.
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-puts "closure: wires of $destroyed nets dropped for rerouting"
-
-# Route with met5 kept for the trunks (flow/detail_route.tcl)
+# on met1 and met2, where the 438 new cells sat under wires that the router kept. From r09 to r16 this stage therefore
+# dropped every wire. The route now also drops the wires that lie over a changed cell on li1, met1 or met2, drops the
+# named net on DRT-1231, and falls back to the route of every net should it stop otherwise.
 set_routing_layers -signal met1-met5 -clock met4-met5
 set drc_report $build/reports/5_4_closure_drc.rpt
-set closure_retries 8
-for {set try 0} {1} {incr try} {
-    file delete -force $drc_report
-    utl::teeStringBegin
-    set failed [catch {detailed_route_off_met5 -output_drc $drc_report -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {$try >= $closure_retries || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-        error "closure: the route stopped: $message"
-    }
-    set pin_name [string map {\\ {}} $pin_name]
-    set db_net [db_net_of $pin_name]
-    if {$db_net eq "NULL" || [$db_net getWire] eq "NULL"} {
-        error "closure: the route stopped at $pin_name, whose net has no wire to drop: $message"
-    }
-    puts "closure: DRT-1231 at $pin_name; dropping the wires of [$db_net getName] and routing again"
-    odb::dbWire_destroy [$db_net getWire]
-}
+eco_route closure $before_cells $before_nets $drc_report
 write_db $build/5_4_closure.odb
 
 # Antenna rounds in this process

@@ -14,6 +14,7 @@ set stage_input 5_3_eco_antennas.odb
 set stage_sdc flow/sdc/bootstrap_detector_func.sdc
 source flow/load.tcl
 source flow/met5_keepout.tcl
+source flow/eco_route.tcl
 set ::rule_padding_only 1
 source flow/padding.tcl
 set block [ord::get_db_block]
@@ -277,29 +278,17 @@ foreach net [$block getNets] {
 puts "eco: $new_cells new cells, $changed_cells resized or moved, [dict size $dirty] nets changed"
 global_route -end_incremental -allow_congestion
 
-# Detailed route of every net from its guides
+# Route of the changes (flow/eco_route.tcl)
 # Every route of only the changed nets in run r06 stopped with DRT-1231 (a flop's RESET_B, on a net that the repair had
 # not touched, without an access point inside its router window), also with the stored access points cleared (trial
-# e05) and with the wires round the named pin dropped as well (the fault moved to another flop). So every wire is
-# dropped, and the router routes the whole block again from the guides: the changed nets' guides from the incremental
-# global route above, the others' from the global route stage. Its layer range is the signal range.
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-puts "eco: wires of $destroyed nets dropped for rerouting"
-
-# Route with met5 kept for the trunks (flow/detail_route.tcl)
+# e05), so from r06 to r16 this stage dropped every wire and routed the whole block again from the guides. r16's repair
+# (1,159 new cells, 5,379 resized or moved) made that route start at 96,535 violations and stall near 9,000 after nine
+# passes of up to 25 minutes. The route now keeps the wires that neither touch a changed cell nor lie over one, and
+# drops the named net on DRT-1231; the changed nets' guides come from the incremental global route above, the others'
+# from the global route stage. Its layer range is the signal range, with met5 kept for the trunks (flow/
+# detail_route.tcl).
 set_routing_layers -signal met1-met5 -clock met4-met5
-file delete -force $build/reports/5_3_eco_drc_repair.rpt
-detailed_route_off_met5 -output_drc $build/reports/5_3_eco_drc_repair.rpt -verbose 1
+eco_route eco $before_cells $before_nets $build/reports/5_3_eco_drc_repair.rpt
 
 # Antenna rounds, in this process
 # The route is written first. Each round that completes writes the database again; a round whose route stops is

@@ -111,7 +111,7 @@ ECO_LAST_ROUNDS ?= 0
 # The route's extraction, the repair with its route and antenna rounds, and the result's extraction, each in a process
 # of its own.
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_antennas.tcl flow/antenna_rounds.tcl \
-                           flow/padding.tcl flow/met5_keepout.tcl $(STAGE_DEPS)
+                           flow/padding.tcl flow/met5_keepout.tcl flow/eco_route.tcl $(STAGE_DEPS)
 	ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco_antennas.odb ECO_TAG=first ECO_ROUNDS=0 \
 	    $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(LOG)/5_3_eco_antennas.log
 	ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG)/5_3_eco.log
@@ -131,7 +131,7 @@ closure: $(FLOW_BUILD)/5_4_closure.odb
 
 $(FLOW_BUILD)/5_4_closure.odb: $(FLOW_BUILD)/5_3_eco.odb flow/closure.tcl flow/closure_extract.tcl flow/antenna_rounds.tcl \
                                flow/split_nets.tcl flow/padding.tcl flow/clock_balance_routed.tcl flow/clock_groups.tcl \
-                               flow/met5_keepout.tcl $(STAGE_DEPS)
+                               flow/met5_keepout.tcl flow/eco_route.tcl $(STAGE_DEPS)
 	pids=; for rules in max nom min; do \
 	    CLOSURE_INPUT=5_3_eco.odb CLOSURE_RULES=$$rules openroad -no_splash -no_init -exit -threads 4 \
 	        flow/closure_extract.tcl > $(LOG)/5_4_extract_$$rules.log 2>&1 & pids="$$pids $$!"; \
