@@ -66,7 +66,6 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met4-met5
-global_route -start_incremental -allow_congestion
 # Wires longer than 1 mm are split too: the worst antenna nets of run r02 were the search engine's address wires of
 # several millimetres into the macro wrappers (w_p0_addr, ratio 11,442 against 7,570), and the worst slew a 3.2 ns one.
 # A trial at 600 um on r03 left setup at -0.776 ns after repair_design against -0.292 before it, with the warning
@@ -276,19 +275,39 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $new_cells new cells, $changed_cells resized or moved, [dict size $dirty] nets changed"
-global_route -end_incremental -allow_congestion
 
-# Route of the changes (flow/eco_route.tcl)
-# Every route of only the changed nets in run r06 stopped with DRT-1231 (a flop's RESET_B, on a net that the repair had
-# not touched, without an access point inside its router window), also with the stored access points cleared (trial
-# e05), so from r06 to r16 this stage dropped every wire and routed the whole block again from the guides. r16's repair
-# (1,159 new cells, 5,379 resized or moved) made that route start at 96,535 violations and stall near 9,000 after nine
-# passes of up to 25 minutes. The route now keeps the wires that neither touch a changed cell nor lie over one, and
-# drops the named net on DRT-1231; the changed nets' guides come from the incremental global route above, the others'
-# from the global route stage. Its layer range is the signal range, with met5 kept for the trunks (flow/
-# detail_route.tcl).
+# Global route of every net, then the detailed route of every net
+# Run r16's repair changed 6,538 cells, 641 of them in the reference generator's hot spot, and with the incremental
+# global route of the changed nets and the other nets' guides of the global route stage its detailed route started at
+# 96,535 violations and stood near 9,000 after nine passes; kept wires instead (flow/eco_route.tcl) went the same way,
+# 9,483 after eight passes, with most violations on the reference generator's nets of resized buffers. The global
+# route stage's route, from one route of all nets, had 50,583 after its first pass and 0 after its ninth. So the
+# repaired block is routed globally again as in that stage (flow/global_route.tcl: the same layer adjustments, met5
+# taken away over the macros, the trunk nets on met4 and met5), and every wire is dropped and routed from the new
+# guides.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -layer met5 -adjustment 1.0
+}
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco: wires of $destroyed nets dropped for rerouting"
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_3_eco_congestion.rpt -verbose \
+    -allow_congestion
+
+# Route with met5 kept for the trunks (flow/detail_route.tcl)
 set_routing_layers -signal met1-met5 -clock met4-met5
-eco_route eco $before_cells $before_nets $build/reports/5_3_eco_drc_repair.rpt
+eco_route_all eco $build/reports/5_3_eco_drc_repair.rpt
 
 # Antenna rounds, in this process
 # The route is written first. Each round that completes writes the database again; a round whose route stops is

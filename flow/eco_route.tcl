@@ -174,6 +174,12 @@ proc eco_route {tag before_cells before_nets drc_report} {
         odb::dbWire_destroy [$db_net getWire]
     }
     puts "$tag: the route of the changes stopped ($message); every wire is dropped and the block routed from its guides"
+    eco_route_all $tag $drc_report
+}
+
+# Drop every wire and route the block from its guides
+proc eco_route_all {tag drc_report} {
+    set block [ord::get_db_block]
     set destroyed 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -185,7 +191,7 @@ proc eco_route {tag before_cells before_nets drc_report} {
     for {set try 0} {1} {incr try} {
         file delete -force $drc_report
         utl::teeStringBegin
-        set failed [catch {detailed_route_off_met5 -output_drc $drc_report -verbose 1} message]
+        set failed [catch {detailed_route_off_met5 -output_drc $drc_report -drc_report_iter_step 2 -verbose 1} message]
         set route_log [utl::teeStringEnd]
         if {!$failed} {
             return
