@@ -14,6 +14,9 @@
 set eco_route_layers {li1 met1 met2}
 set eco_route_tile_um 5.0
 set eco_route_retries 8
+# Passes of the route of the changes before it gives way to the route of every net: the global route stage's route of
+# every net in r16 reached 0 violations in nine.
+set eco_route_passes 12
 
 # Boxes of a routed wire on any of the given layers, via landings included
 proc wire_boxes_on_layers {wire layers} {
@@ -148,7 +151,19 @@ proc eco_drop_wires {tag cells dirty_nets} {
         cells on $::eco_route_layers"
 }
 
+# Violations in a detailed route's report
+proc drc_violations {drc_report} {
+    if {![file exists $drc_report]} {
+        error "drc_violations: no report at $drc_report"
+    }
+    set channel [open $drc_report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
 # Route the nets without wires, the rest kept
+# A route that ends its passes with violations left gives way to the global and detailed route of every net.
 proc eco_route {tag before_cells before_nets drc_report} {
     set block [ord::get_db_block]
     lassign [eco_changes $before_cells $before_nets] cells dirty_nets
@@ -156,9 +171,18 @@ proc eco_route {tag before_cells before_nets drc_report} {
     for {set try 0} {1} {incr try} {
         file delete -force $drc_report
         utl::teeStringBegin
-        set failed [catch {detailed_route_off_met5 -output_drc $drc_report -drc_report_iter_step 2 -verbose 1} message]
+        set failed [catch {detailed_route_off_met5 -output_drc $drc_report -drc_report_iter_step 2 \
+            -droute_end_iter $::eco_route_passes -verbose 1} message]
         set route_log [utl::teeStringEnd]
         if {!$failed} {
+            set left [drc_violations $drc_report]
+            if {$left == 0} {
+                return
+            }
+            puts "$tag: the route of the changes ended its $::eco_route_passes passes with $left violations; every net is\
+                routed globally and in detail again"
+            eco_global_route_all $tag
+            eco_route_all $tag $drc_report
             return
         }
         if {$try >= $::eco_route_retries || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
@@ -208,4 +232,38 @@ proc eco_route_all {tag drc_report} {
         puts "$tag: DRT-1231 at $pin_name; dropping the wires of [$db_net getName] and routing again"
         odb::dbWire_destroy [$db_net getWire]
     }
+}
+
+# Global route of every net, as the global route stage routes
+# Every wire is dropped first. The settings are flow/global_route.tcl's: the same layer adjustments, met5 taken away
+# over the macros, signals on met1 to met4 and the trunk nets, which keep signal type CLOCK, on met4 and met5. The
+# detailed router's range is set back to met1 to met5 after it (flow/detail_route.tcl).
+proc eco_global_route_all {tag} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "$tag: wires of $destroyed nets dropped for the global route"
+    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met2 0.35
+    set_global_routing_layer_adjustment met3 0.1
+    set_global_routing_layer_adjustment met4 0.1
+    set_routing_layers -signal met1-met4 -clock met4-met5
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -layer met5 -adjustment 1.0
+    }
+    pin_access
+    global_route -congestion_iterations 30 -congestion_report_file $::build/reports/${tag}_congestion.rpt -verbose \
+        -allow_congestion
+    set_routing_layers -signal met1-met5 -clock met4-met5
 }
