@@ -204,7 +204,11 @@ global_route -end_incremental -allow_congestion
 # named net on DRT-1231, and falls back to the route of every net should it stop otherwise.
 set_routing_layers -signal met1-met5 -clock met4-met5
 set drc_report $build/reports/5_4_closure_drc.rpt
-eco_route closure $before_cells $before_nets $drc_report
+if {![eco_route closure $before_cells $before_nets $drc_report]} {
+    write_db $build/5_4_closure_placed.odb
+    puts "closure: every net is routed again in new processes (flow/reroute_global.tcl, flow/reroute_detail.tcl)"
+    exit
+}
 write_db $build/5_4_closure.odb
 
 # Antenna rounds in this process

@@ -1,8 +1,8 @@
 # Repair on extracted parasitics
-# A scripted ECO round on the routed database: slew, capacitance, setup and hold repair on extracted parasitics,
-# legalization of the new, resized and misplaced cells only, an incremental global route, a detailed route of every
-# net from its guides and the antenna rounds, all in this process. flow/eco_antennas.tcl extracts the route before it
-# and the result after it, each in a process of its own.
+# A scripted ECO round on the routed database: slew, capacitance, setup and hold repair on extracted parasitics and
+# legalization of the new, resized and misplaced cells only. flow/reroute_global.tcl then routes every net globally
+# and flow/reroute_detail.tcl in detail, with the antenna rounds; flow/eco_antennas.tcl extracts the route before the
+# repair and the result after it. Each runs in a process of its own.
 # Run r02 left 2,949 slew and 4 capacitance misses and -0.401 ns of setup at ss after routing, where no repair had
 # seen routed wires, and 67 nets over the antenna rule. Run r03 repaired after its first antenna round but before its
 # second, whose diodes and reroutes then left 1,204 slew and 44 capacitance misses at sign-off.
@@ -276,55 +276,12 @@ foreach net [$block getNets] {
 }
 puts "eco: $new_cells new cells, $changed_cells resized or moved, [dict size $dirty] nets changed"
 
-# Global route of every net, then the detailed route of every net
-# Run r16's repair changed 6,538 cells, 641 of them in the reference generator's hot spot, and with the incremental
-# global route of the changed nets and the other nets' guides of the global route stage its detailed route started at
-# 96,535 violations and stood near 9,000 after nine passes; kept wires instead (flow/eco_route.tcl) went the same way,
-# 9,483 after eight passes, with most violations on the reference generator's nets of resized buffers. The global
-# route stage's route, from one route of all nets, had 50,583 after its first pass and 0 after its ninth. So the
-# repaired block is routed globally again as in that stage (flow/global_route.tcl: the same layer adjustments, met5
-# taken away over the macros, the trunk nets on met4 and met5), and every wire is dropped and routed from the new
-# guides.
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -layer met5 -adjustment 1.0
-}
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
-puts "eco: wires of $destroyed nets dropped for rerouting"
-pin_access
-global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_3_eco_congestion.rpt -verbose \
-    -allow_congestion
-
-# Route with met5 kept for the trunks (flow/detail_route.tcl)
-set_routing_layers -signal met1-met5 -clock met4-met5
-eco_route_all eco $build/reports/5_3_eco_drc_repair.rpt
-
-# Antenna rounds, in this process
-# The route is written first. Each round that completes writes the database again; a round whose route stops is
-# reported and ends the rounds, and the database of the last complete route stands. ECO_ROUNDS sets the count, one
-# without it; the Makefile gives none, since the closure stage routes again and runs them. Each takes about 20 minutes
-# at 14 threads: trial e03 took run r05's repair route from 25 nets to 4 in three, and trial e07 run r07's from 296 to
-# 22 in two.
-write_db $build/5_3_eco_route.odb
-source flow/antenna_rounds.tcl
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
-set round 0
-while {$round < $rounds && [check_antennas]} {
-    if {[catch {antenna_round $build/reports/5_3_eco_drc_repair.rpt} message]} {
-        puts "eco: antenna round [expr {$round + 1}] stopped ($message); the database of the last complete route stands"
-        break
-    }
-    incr round
-    write_db $build/5_3_eco_route.odb
-}
-puts "eco: $round antenna rounds completed"
+# Global route of every net, then the detailed route of every net, each in a process of its own
+# Run r16's repair changed 6,538 cells, 641 of them in the reference generator's hot spot. Routed in this process from
+# the incremental global route's guides for the changed nets and the global route stage's for the others, its detailed
+# route started at 96,535 violations and stood near 9,000 after nine passes; with unchanged wires kept
+# (flow/eco_route.tcl) it went the same way, 9,483 after eight, most violations on the hot spot's nets of resized
+# buffers. The global route stage's single route of all nets reached 0 in nine passes. So the repaired block is routed
+# globally again with that stage's settings (flow/reroute_global.tcl), and every net is routed in detail from the new
+# guides (flow/reroute_detail.tcl), each in a new process, as the Makefile runs them.
+write_db $build/5_3_eco_placed.odb

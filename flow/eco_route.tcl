@@ -163,7 +163,8 @@ proc drc_violations {drc_report} {
 }
 
 # Route the nets without wires, the rest kept
-# A route that ends its passes with violations left gives way to the global and detailed route of every net.
+# Returns 1 when routed. A route that ends its passes with violations left returns 0, and the caller has every net
+# routed globally and in detail again in new processes (flow/reroute_global.tcl, flow/reroute_detail.tcl).
 proc eco_route {tag before_cells before_nets drc_report} {
     set block [ord::get_db_block]
     lassign [eco_changes $before_cells $before_nets] cells dirty_nets
@@ -177,13 +178,10 @@ proc eco_route {tag before_cells before_nets drc_report} {
         if {!$failed} {
             set left [drc_violations $drc_report]
             if {$left == 0} {
-                return
+                return 1
             }
-            puts "$tag: the route of the changes ended its $::eco_route_passes passes with $left violations; every net is\
-                routed globally and in detail again"
-            eco_global_route_all $tag
-            eco_route_all $tag $drc_report
-            return
+            puts "$tag: the route of the changes ended its $::eco_route_passes passes with $left violations"
+            return 0
         }
         if {$try >= $::eco_route_retries || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
             break
@@ -199,6 +197,7 @@ proc eco_route {tag before_cells before_nets drc_report} {
     }
     puts "$tag: the route of the changes stopped ($message); every wire is dropped and the block routed from its guides"
     eco_route_all $tag $drc_report
+    return 1
 }
 
 # Drop every wire and route the block from its guides
@@ -234,7 +233,7 @@ proc eco_route_all {tag drc_report} {
     }
 }
 
-# Global route of every net, as the global route stage routes
+# Global route of every net, as the global route stage routes (flow/reroute_global.tcl)
 # Every wire is dropped first. The settings are flow/global_route.tcl's: the same layer adjustments, met5 taken away
 # over the macros, signals on met1 to met4 and the trunk nets, which keep signal type CLOCK, on met4 and met5. The
 # detailed router's range is set back to met1 to met5 after it (flow/detail_route.tcl).

@@ -111,10 +111,15 @@ ECO_LAST_ROUNDS ?= 0
 # The route's extraction, the repair with its route and antenna rounds, and the result's extraction, each in a process
 # of its own.
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_antennas.tcl flow/antenna_rounds.tcl \
-                           flow/padding.tcl flow/met5_keepout.tcl flow/eco_route.tcl $(STAGE_DEPS)
+                           flow/padding.tcl flow/met5_keepout.tcl flow/eco_route.tcl flow/reroute_global.tcl \
+                           flow/reroute_detail.tcl $(STAGE_DEPS)
 	ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco_antennas.odb ECO_TAG=first ECO_ROUNDS=0 \
 	    $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(LOG)/5_3_eco_antennas.log
 	ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG)/5_3_eco.log
+	REROUTE_INPUT=5_3_eco_placed.odb REROUTE_OUTPUT=5_3_eco_guided.odb REROUTE_TAG=5_3_eco \
+	    $(OPENROAD) flow/reroute_global.tcl 2>&1 | tee $(LOG)/5_3_eco_global.log
+	REROUTE_INPUT=5_3_eco_guided.odb REROUTE_OUTPUT=5_3_eco_route.odb REROUTE_TAG=5_3_eco REROUTE_ROUNDS=$(ECO_ROUNDS) \
+	    $(OPENROAD) flow/reroute_detail.tcl 2>&1 | tee $(LOG)/5_3_eco_route.log
 	ECO_INPUT=5_3_eco_route.odb ECO_OUTPUT=5_3_eco.odb ECO_TAG=last ECO_ROUNDS=$(ECO_LAST_ROUNDS) \
 	    $(OPENROAD) flow/eco_antennas.tcl 2>&1 | tee $(LOG)/5_3_eco_last.log || \
 	{ input=5_3_eco_route.odb; test -f $(FLOW_BUILD)/5_3_eco_rounds.odb && input=5_3_eco_rounds.odb; \
@@ -131,13 +136,21 @@ closure: $(FLOW_BUILD)/5_4_closure.odb
 
 $(FLOW_BUILD)/5_4_closure.odb: $(FLOW_BUILD)/5_3_eco.odb flow/closure.tcl flow/closure_extract.tcl flow/antenna_rounds.tcl \
                                flow/split_nets.tcl flow/padding.tcl flow/clock_balance_routed.tcl flow/clock_groups.tcl \
-                               flow/met5_keepout.tcl flow/eco_route.tcl $(STAGE_DEPS)
+                               flow/met5_keepout.tcl flow/eco_route.tcl flow/reroute_global.tcl flow/reroute_detail.tcl \
+                               $(STAGE_DEPS)
 	pids=; for rules in max nom min; do \
 	    CLOSURE_INPUT=5_3_eco.odb CLOSURE_RULES=$$rules openroad -no_splash -no_init -exit -threads 4 \
 	        flow/closure_extract.tcl > $(LOG)/5_4_extract_$$rules.log 2>&1 & pids="$$pids $$!"; \
 	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
 	for rules in max nom min; do grep -q "^closure: extracted" $(LOG)/5_4_extract_$$rules.log; done
+	rm -f $(FLOW_BUILD)/5_4_closure_placed.odb
 	CLOSURE_ROUNDS=$(CLOSURE_ROUNDS) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(LOG)/5_4_closure.log
+	if test -f $(FLOW_BUILD)/5_4_closure_placed.odb; then \
+	    REROUTE_INPUT=5_4_closure_placed.odb REROUTE_OUTPUT=5_4_closure_guided.odb REROUTE_TAG=5_4_closure \
+	        $(OPENROAD) flow/reroute_global.tcl 2>&1 | tee $(LOG)/5_4_closure_global.log && \
+	    REROUTE_INPUT=5_4_closure_guided.odb REROUTE_OUTPUT=5_4_closure.odb REROUTE_TAG=5_4_closure \
+	        REROUTE_ROUNDS=$(CLOSURE_ROUNDS) $(OPENROAD) flow/reroute_detail.tcl 2>&1 | tee $(LOG)/5_4_closure_route.log; \
+	fi
 
 # Timing repair on the closure stage's routed result
 # The closure stage repairs before its route; this step repairs on the kit's extraction of that route (setup by sizing
