@@ -14,9 +14,12 @@
 set eco_route_layers {li1 met1 met2}
 set eco_route_tile_um 5.0
 set eco_route_retries 8
-# Passes of the route of the changes before it gives way to the route of every net: the global route stage's route of
-# every net in r16 reached 0 violations in nine.
-set eco_route_passes 12
+# Passes of the route of the changes before it is judged: with more violations left than eco_route_carry_on it gives
+# way to the route of every net, with fewer it runs on to the router's own end. The global route stage's route of every
+# net in r16 had 1,445 violations after four passes and 0 after nine; the repair stage's routes from an incremental
+# global route's guides had 9,447 and 9,483 after eight and nine, at 15 to 25 minutes a pass.
+set eco_route_passes 6
+set eco_route_carry_on 500
 
 # Boxes of a routed wire on any of the given layers, via landings included
 proc wire_boxes_on_layers {wire layers} {
@@ -163,8 +166,9 @@ proc drc_violations {drc_report} {
 }
 
 # Route the nets without wires, the rest kept
-# Returns 1 when routed. A route that ends its passes with violations left returns 0, and the caller has every net
-# routed globally and in detail again in new processes (flow/reroute_global.tcl, flow/reroute_detail.tcl).
+# Returns 1 when routed. A route that ends its first passes with more violations than eco_route_carry_on returns 0,
+# and the caller has every net routed globally and in detail again in new processes (flow/reroute_global.tcl,
+# flow/reroute_detail.tcl).
 proc eco_route {tag before_cells before_nets drc_report} {
     set block [ord::get_db_block]
     lassign [eco_changes $before_cells $before_nets] cells dirty_nets
@@ -181,7 +185,13 @@ proc eco_route {tag before_cells before_nets drc_report} {
                 return 1
             }
             puts "$tag: the route of the changes ended its $::eco_route_passes passes with $left violations"
-            return 0
+            if {$left > $::eco_route_carry_on} {
+                return 0
+            }
+            file delete -force $drc_report
+            detailed_route_off_met5 -output_drc $drc_report -verbose 1
+            puts "$tag: the route of the changes ran on to [drc_violations $drc_report] violations"
+            return 1
         }
         if {$try >= $::eco_route_retries || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
             break

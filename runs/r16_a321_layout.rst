@@ -107,12 +107,68 @@ shapes on met5, and the route of its antenna round left 136 shapes on 29
 nets, which the repair stage's route takes off met5 with the step of
 ee5d6cc. On the route's own extraction at ss the stage read setup
 -0.192 ns and hold -0.041 ns, with 2,021 slew and 10 capacitance misses
-before the repair. The repair added 1,159 cells and changed 13,392 nets,
-and its route of every net from the guides took about 10 minutes an
-iteration at 12 threads (96,535 violations after the first).
+before the repair. The repair added 1,159 cells and resized or moved
+5,379 (13,392 nets changed).
 
 The clone was stopped after its detailed route and ``make signoff`` was
-started again in it at 12 threads (06:54 UTC), so every later stage runs
-at 12. Trial t1's repair stage routed to 3 met1 shorts, which 40 more
-iterations did not remove, and t1 was stopped there (07:46 UTC) to give
-its cores to r16.
+started again in it at 12 threads (06:54 UTC), and at 13 threads from the
+repair stage's second try on (09:18 UTC). Trial t1's repair stage routed
+to 3 met1 shorts, which 40 more iterations did not remove, and t1 was
+stopped there (07:46 UTC) to give its cores to r16.
+
+The repair stage's route was tried four ways on that repair, each at 12
+or 13 threads in r16's clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Route
+     - Violations after passes 1, 2, 3, 4 ... last
+   * - ee5d6cc
+     - every wire dropped; the changed nets' guides from the incremental
+       global route, the others' from the global route stage
+     - 96,535, 57,835, 53,198, 19,694, 13,815, 11,818, 10,257, 9,447
+       (pass 9 stopped by the end of the session, about 20 minutes a pass)
+   * - 6740717
+     - the same guides; wires kept except on the changed nets and on the
+       11,692 signal nets with li1, met1 or met2 over a changed cell
+     - 106,817, 40,734, 33,992, 18,677, 13,597, 11,038, ..., 9,483 after
+       pass 8 (stopped)
+   * - b10585c
+     - global route of every net again in the same process, then every
+       wire dropped
+     - stopped before its first pass: DRT-0155, fabric_clk's met5 guide
+       outside the range met1 to met4, although ``set_routing_layers``
+       had set met1 to met5 after the global route
+   * - a0f7704
+     - global route of every net (``flow/reroute_global.tcl``) and detailed
+       route of every net (``flow/reroute_detail.tcl``), each in a process
+       of its own, as the global and detailed route stages run
+     - see below
+
+The report after the fourth pass of 6740717 held 12,642 violations
+(10,000 shorts, 8,907 on met1, 3,250 on met2), 1,681 of them in the 50 um
+square at x 350, y 800 um and most of the rest round it, over the
+reference generator. Of the 300 nets named most often, 230 touch a cell
+that the repair changed; the first ones are the generator's nets of
+buffers resized to ``buf_12`` and ``clkbuf_16``, with 11 to 23 pins. A
+copy of the repair at 2 threads (scratch, the same inputs) changed 456
+cells in the hot spot (x 250 to 650 um, y 700 to 1,000 um); the
+legalizer, which keeps the unchanged cells where they are, moved 204 of
+them more than 5 um and 65 more than 20 um from their places, against 8 of
+3,842 elsewhere. Two variants of that copy were tried, to placement only:
+with ``buf_12``, ``buf_16``, ``clkbuf_12`` and ``clkbuf_16`` barred, the
+repair took ``bufbuf_16`` instead (261 in the hot spot) and 143 moved
+more than 20 um; with the unchanged cells free to move at most 20 um by
+5 um, the legalizer failed on 32 cells (DPL-0036). Neither was routed.
+
+The detailed route stage, routing every net from the global route
+stage's guides, had 50,583 violations after its first pass and 1,445
+after its fourth; the repair stage's routes, with the changed nets'
+guides from an incremental global route among the other nets' guides,
+had 96,535 and more after the first. Commit a0f7704 therefore routes the
+repaired block globally again with the global route stage's settings and
+every net in detail from those guides, in new processes. The closure
+stage keeps the route of the changes (``flow/eco_route.tcl``) for twelve
+passes and falls back to the same two steps when violations are left.
