@@ -9,16 +9,16 @@
 #      and the clock pins over 150 ps at tt (152 in r09) on their leaf nets;
 #   2. repairs the signal nets' slew and capacitance, then setup at ss and hold at ff, with small margins, since the
 #      parasitics are now those of the kit's rules;
-#   3. legalizes the new and changed cells, routes the block again from its guides in this process, and runs the
-#      antenna rounds in the same process, where they have always completed.
-# The Makefile then extracts the result for the finish stage and the reports.
+#   3. legalizes the new and changed cells.
+# The Makefile then routes every net globally and in detail again, with the antenna rounds in the process of the
+# detailed route, where they have always completed (flow/reroute_global.tcl, flow/reroute_detail.tcl), and extracts
+# the result for the later stages and the reports.
 
 set stage_input 5_3_eco.odb
 set stage_sdc flow/sdc/bootstrap_detector_func.sdc
 set stage_typical 1
 source flow/load.tcl
 source flow/met5_keepout.tcl
-source flow/eco_route.tcl
 set ::rule_padding_only 1
 source flow/padding.tcl
 set block [ord::get_db_block]
@@ -195,33 +195,11 @@ foreach inst [$block getInsts] {
 puts "closure: $new_cells new cells, $changed_cells resized or moved"
 global_route -end_incremental -allow_congestion
 
-# Route of the changes (flow/eco_route.tcl)
-# The first trials of this stage on r09 routed only the changed nets, keeping every other wire. That route stopped
-# with DRT-1231 (u_sync/sum_re[5]'s RESET_B without an access point, as in r09's last antenna rounds); with that net's
-# wires dropped it ran on, but from 26,682 violations its passes came down only to 9,599 after six, nearly all shorts
-# on met1 and met2, where the 438 new cells sat under wires that the router kept. From r09 to r16 this stage therefore
-# dropped every wire. The route now also drops the wires that lie over a changed cell on li1, met1 or met2, drops the
-# named net on DRT-1231, and falls back to the route of every net should it stop otherwise.
-set_routing_layers -signal met1-met5 -clock met4-met5
-set drc_report $build/reports/5_4_closure_drc.rpt
-if {![eco_route closure $before_cells $before_nets $drc_report]} {
-    write_db $build/5_4_closure_placed.odb
-    puts "closure: every net is routed again in new processes (flow/reroute_global.tcl, flow/reroute_detail.tcl)"
-    exit
-}
-write_db $build/5_4_closure.odb
-
-# Antenna rounds in this process
-source flow/antenna_rounds.tcl
-set rounds [expr {[info exists ::env(CLOSURE_ROUNDS)] ? $::env(CLOSURE_ROUNDS) : 3}]
-set round 0
-while {$round < $rounds && [check_antennas]} {
-    if {[catch {antenna_round $drc_report} message]} {
-        puts "closure: antenna round [expr {$round + 1}] stopped ($message); the database of the last complete route stands"
-        break
-    }
-    incr round
-    write_db $build/5_4_closure.odb
-}
-puts "closure: $round antenna rounds completed"
-check_antennas -report_file $build/reports/5_4_closure_antennas.rpt
+# Global and detailed route of every net, each in a process of its own
+# The Makefile runs flow/reroute_global.tcl and flow/reroute_detail.tcl (with CLOSURE_ROUNDS antenna rounds) on this
+# database. The first trials of this stage on r09 routed only the changed nets, keeping every other wire; from 26,682
+# violations their passes came down only to 9,599 after six, nearly all shorts on met1 and met2, where the 438 new cells
+# sat under wires that the router kept. From r09 to r16 the stage dropped every wire and routed from the incremental
+# global route's guides for the changed nets, which in r16's repair stage stood near 9,000 violations after nine
+# passes, where the same repair routed globally again had 17,700 after three (runs/r16_a321_layout.rst).
+write_db $build/5_4_closure_placed.odb

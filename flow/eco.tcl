@@ -14,7 +14,6 @@ set stage_input 5_3_eco_antennas.odb
 set stage_sdc flow/sdc/bootstrap_detector_func.sdc
 source flow/load.tcl
 source flow/met5_keepout.tcl
-source flow/eco_route.tcl
 set ::rule_padding_only 1
 source flow/padding.tcl
 set block [ord::get_db_block]

@@ -108,8 +108,8 @@ eco: $(FLOW_BUILD)/5_3_eco.odb
 ECO_ROUNDS ?= 0
 ECO_LAST_ROUNDS ?= 0
 
-# The route's extraction, the repair with its route and antenna rounds, and the result's extraction, each in a process
-# of its own.
+# The route's extraction, the repair, the global and the detailed route of every net with the antenna rounds
+# (flow/reroute_global.tcl, flow/reroute_detail.tcl), and the result's extraction, each in a process of its own.
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_antennas.tcl flow/antenna_rounds.tcl \
                            flow/padding.tcl flow/met5_keepout.tcl flow/eco_route.tcl flow/reroute_global.tcl \
                            flow/reroute_detail.tcl $(STAGE_DEPS)
@@ -129,7 +129,8 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_ant
 
 # Closure on the kit's extraction at each corner
 # The repair stage's result is extracted with the kit's max, nominal and min rules, each in a process of its own and
-# side by side at 4 threads, and flow/closure.tcl repairs on them, routes the changes and runs the antenna rounds.
+# side by side at 4 threads, and flow/closure.tcl repairs on them; every net is then routed globally and in detail
+# again, with the antenna rounds, as after the repair stage.
 CLOSURE_ROUNDS ?= 4
 .PHONY: closure
 closure: $(FLOW_BUILD)/5_4_closure.odb
@@ -143,14 +144,11 @@ $(FLOW_BUILD)/5_4_closure.odb: $(FLOW_BUILD)/5_3_eco.odb flow/closure.tcl flow/c
 	        flow/closure_extract.tcl > $(LOG)/5_4_extract_$$rules.log 2>&1 & pids="$$pids $$!"; \
 	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
 	for rules in max nom min; do grep -q "^closure: extracted" $(LOG)/5_4_extract_$$rules.log; done
-	rm -f $(FLOW_BUILD)/5_4_closure_placed.odb
-	CLOSURE_ROUNDS=$(CLOSURE_ROUNDS) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(LOG)/5_4_closure.log
-	if test -f $(FLOW_BUILD)/5_4_closure_placed.odb; then \
-	    REROUTE_INPUT=5_4_closure_placed.odb REROUTE_OUTPUT=5_4_closure_guided.odb REROUTE_TAG=5_4_closure \
-	        $(OPENROAD) flow/reroute_global.tcl 2>&1 | tee $(LOG)/5_4_closure_global.log && \
-	    REROUTE_INPUT=5_4_closure_guided.odb REROUTE_OUTPUT=5_4_closure.odb REROUTE_TAG=5_4_closure \
-	        REROUTE_ROUNDS=$(CLOSURE_ROUNDS) $(OPENROAD) flow/reroute_detail.tcl 2>&1 | tee $(LOG)/5_4_closure_route.log; \
-	fi
+	$(OPENROAD) flow/closure.tcl 2>&1 | tee $(LOG)/5_4_closure.log
+	REROUTE_INPUT=5_4_closure_placed.odb REROUTE_OUTPUT=5_4_closure_guided.odb REROUTE_TAG=5_4_closure \
+	    $(OPENROAD) flow/reroute_global.tcl 2>&1 | tee $(LOG)/5_4_closure_global.log
+	REROUTE_INPUT=5_4_closure_guided.odb REROUTE_OUTPUT=5_4_closure.odb REROUTE_TAG=5_4_closure \
+	    REROUTE_ROUNDS=$(CLOSURE_ROUNDS) $(OPENROAD) flow/reroute_detail.tcl 2>&1 | tee $(LOG)/5_4_closure_route.log
 
 # Timing repair on the closure stage's routed result
 # The closure stage repairs before its route; this step repairs on the kit's extraction of that route (setup by sizing
