@@ -145,7 +145,9 @@ or 13 threads in r16's clone:
      - global route of every net (``flow/reroute_global.tcl``) and detailed
        route of every net (``flow/reroute_detail.tcl``), each in a process
        of its own, as the global and detailed route stages run
-     - see below
+     - 50,555, 19,653, 17,700, 1,323, 32, 25, 24, 24, 9, 7, 7, 3, 3, 0
+       (14 passes, about 25 minutes at 13 threads; global route 2,036
+       overflows)
 
 The report after the fourth pass of 6740717 held 12,642 violations
 (10,000 shorts, 8,907 on met1, 3,250 on met2), 1,681 of them in the 50 um
@@ -172,3 +174,11 @@ repaired block globally again with the global route stage's settings and
 every net in detail from those guides, in new processes. The closure
 stage keeps the route of the changes (``flow/eco_route.tcl``) for twelve
 passes and falls back to the same two steps when violations are left.
+
+The route of a0f7704 left 0 signal shapes on met5 and 551 nets over the
+antenna rule (the stage runs no antenna rounds; the closure stage runs
+four). On the platform's extraction of it the stage ended at setup
+-0.188 ns (TNS -0.324 ns) and hold +0.079 ns, with 188 slew and 12
+capacitance misses; the closure stage read -0.181 ns and +0.077 ns with
+246 slew misses on the kit's extraction before its repair. The closure
+stage at 378b2b7 routes every net again in the same way.
