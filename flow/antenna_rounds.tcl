@@ -33,7 +33,9 @@ proc antenna_round {drc_report} {
     foreach inst [[ord::get_db_block] getInsts] {
         dict set before [$inst getName] 1
     }
-    repair_antennas -ratio_margin 10
+    # Diodes only: the repair's jumpers move a wire up a layer, which put 98 signal shapes on met5 on 15 nets in r16's
+    # closure stage, each net with one met5 guide from its jumper.
+    repair_antennas -ratio_margin 10 -diode_only
     legalize_diodes $before
     file delete -force $drc_report
     detailed_route_off_met5 -output_drc $drc_report -verbose 1

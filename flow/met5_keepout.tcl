@@ -149,6 +149,40 @@ proc met5_signal_shapes {} {
     return $nets
 }
 
+# Move signal nets' met5 guides to met4
+# The antenna repair's jumpers gave signal nets met5 guides, and the router followed them through the keep-out: in r16's
+# closure stage three reroutes with met5 obstructed round such nets left the same 98 shapes on the same 15 nets. Each
+# met5 guide of a net other than a trunk net becomes a met4 guide of the same box, and the net loses its wires, so that
+# the route goes on met4, where the jumper's segment lay before. Returns the nets.
+proc met5_signal_guides_down {} {
+    set block [ord::get_db_block]
+    set met4 [[ord::get_db_tech] findLayer met4]
+    set met5 [[ord::get_db_tech] findLayer met5]
+    set nets {}
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set moved 0
+        foreach guide [$net getGuides] {
+            if {[$guide getLayer] ne $met5} {
+                continue
+            }
+            set box [$guide getBox]
+            odb::dbGuide_create $net $met4 [$guide getViaLayer] $box [$guide isCongested]
+            odb::dbGuide_destroy $guide
+            incr moved
+        }
+        if {$moved} {
+            incr count $moved
+            lappend nets [$net getName]
+        }
+    }
+    puts "met5_keepout: $count met5 guides of [llength $nets] signal nets moved to met4"
+    return $nets
+}
+
 # Obstruct met5 round nets that reached it
 # Within the box of each net's met5 shapes grown by the window, met5 is covered except the trunk wires, each grown by the margin, which
 # leaves no room for a signal wire (1.6 um wide at 1.6 um spacing) beside a trunk wire.
@@ -229,10 +263,17 @@ proc met5_local_keepout {net_names} {
 set met5_reroute_rounds 3
 
 proc detailed_route_off_met5 {args} {
+    foreach name [met5_signal_guides_down] {
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
     met5_keepout_add
     set failed [catch {detailed_route {*}$args} message options]
     set nets [expr {$failed ? {} : [met5_signal_shapes]}]
     for {set round 0} {!$failed && [llength $nets] > 0 && $round < $::met5_reroute_rounds} {incr round} {
+        met5_signal_guides_down
         met5_local_keepout $nets
         foreach name $nets {
             odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
