@@ -180,5 +180,34 @@ antenna rule (the stage runs no antenna rounds; the closure stage runs
 four). On the platform's extraction of it the stage ended at setup
 -0.188 ns (TNS -0.324 ns) and hold +0.079 ns, with 188 slew and 12
 capacitance misses; the closure stage read -0.181 ns and +0.077 ns with
-246 slew misses on the kit's extraction before its repair. The closure
-stage at 378b2b7 routes every net again in the same way.
+246 slew misses on the kit's extraction before its repair.
+
+Closure stage
+-------------
+
+The closure stage (closure.tcl of 378b2b7, the Makefile recipe of
+a0f7704, which runs the same two routing steps when closure.tcl writes
+``5_4_closure_placed.odb``) set 343 drivers to their strongest cell and
+inserted 154 buffers on signal nets over the aim, left the 4 clock nets
+over it alone (trunk nets), and repaired to setup +0.060 ns and hold
++0.079 ns with 97 slew and 13 capacitance misses left on its estimate;
+981 new cells, 246 resized or moved. Its global route overflowed 2,120
+times, and its detailed route of every net reached 0 violations in nine
+passes (51,427, 19,860, 17,814, 1,539, 54, 15, 8, 8, 0; about 15
+minutes), with 0 signal shapes on met5 and 552 nets over the antenna
+rule.
+
+The first antenna round's route reached 0 violations in 19 passes and
+left 93 signal shapes on met5 on 15 nets; three reroutes with met5
+obstructed round them left 98 shapes on the same 15 nets, and the round
+ended with 64 nets over the antenna rule. Each of those nets had one met5
+guide, from the antenna repair's jumpers, which the router followed.
+Commit 231e262 has the rounds place diodes only and has every route turn
+signal nets' met5 guides into met4 guides first (180 guides of 179 nets
+on this database). The stage was stopped in its second round, at 13:16
+UTC, to leave time for the later stages in this session; its database
+after the first round (written 13:02 UTC) stands as ``5_4_closure.odb``.
+After pulling 231e262, which changes scripts that the route, repair and
+closure stages list as inputs, the clone's databases of those three
+stages were touched so that ``make`` would not build them again; the
+timing ECO stage and everything after it run 231e262.
