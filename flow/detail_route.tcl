@@ -24,8 +24,9 @@ detailed_route_off_met5 -output_drc $build/reports/5_2_route_drc.rpt -output_maz
 # Each round reroutes most of the block (about 20 minutes at 8 threads in run r01, where 1,257 nets with violations
 # fell to 223 after the first), so one round is run here and the repair stage after it runs more on what is left.
 set round 0
+# Diodes only, as in the later rounds (flow/antenna_rounds.tcl): jumpers put signal wires on met5.
 while {[check_antennas] && $round < 1} {
-    repair_antennas -ratio_margin 10
+    repair_antennas -ratio_margin 10 -diode_only
     detailed_route_off_met5 -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
     incr round
 }

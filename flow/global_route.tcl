@@ -146,8 +146,9 @@ report_checks -path_delay min -fields {slew capacitance fanout} -digits 3 >> $bu
 # Repair antennas
 # The repair's incremental reroute stops on overflow (GRT-0232 in runs g10 and g10b), whatever -allow_congestion says,
 # so with overflow left the repair waits for the detailed route's own loop.
+# Diodes only (flow/antenna_rounds.tcl): jumpers put signal wires on met5.
 if {$total_overflow == 0} {
-    repair_antennas -iterations 5 -ratio_margin 30
+    repair_antennas -iterations 5 -ratio_margin 30 -diode_only
 } else {
     puts [format "global_route: antenna repair skipped, %g overflows left" $total_overflow]
 }
