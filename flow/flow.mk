@@ -173,13 +173,19 @@ final-eco: $(FLOW_BUILD)/5_6_final_eco.odb
 
 $(FLOW_BUILD)/5_6_final_eco.odb: $(FLOW_BUILD)/5_5_timing.odb flow/final_eco.tcl flow/closure_extract.tcl flow/padding.tcl \
                                  flow/clock_balance_routed.tcl flow/clock_groups.tcl \
-                                 flow/split_nets.tcl flow/antenna_rounds.tcl flow/met5_keepout.tcl $(STAGE_DEPS)
+                                 flow/split_nets.tcl flow/antenna_rounds.tcl flow/met5_keepout.tcl flow/met5_cleanup.tcl \
+                                 $(STAGE_DEPS)
 	pids=; for rules in max nom min; do \
 	    CLOSURE_INPUT=5_5_timing.odb CLOSURE_RULES=$$rules openroad -no_splash -no_init -exit -threads 4 \
 	        flow/closure_extract.tcl > $(LOG)/5_6_extract_$$rules.log 2>&1 & pids="$$pids $$!"; \
 	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
 	for rules in max nom min; do grep -q "^closure: extracted" $(LOG)/5_6_extract_$$rules.log; done
 	ECO_INPUT=5_5_timing.odb ECO_OUTPUT=5_6_final_eco.odb $(OPENROAD) flow/final_eco.tcl 2>&1 | tee $(LOG)/5_6_final_eco.log
+	for pass in 1 2 3; do \
+	    CLEAN_INPUT=5_6_final_eco.odb CLEAN_OUTPUT=5_6_final_eco.odb CLEAN_TAG=5_6_met5_cleanup_$$pass \
+	        $(OPENROAD) flow/met5_cleanup.tcl 2>&1 | tee $(LOG)/5_6_met5_cleanup_$$pass.log || exit 1; \
+	    if grep -q "^met5_cleanup: no signal shapes on met5" $(LOG)/5_6_met5_cleanup_$$pass.log; then break; fi; \
+	done
 
 # Fill and final views
 FINAL_VIEWS = $(addprefix $(FLOW_BUILD)/6_final,.odb .def .v _power.v .sdc .spef)

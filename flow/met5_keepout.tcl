@@ -258,9 +258,14 @@ proc met5_local_keepout {net_names} {
 }
 
 # Detailed route with the keep-out in place
-# A net that still reaches met5 inside a corridor loses its wire and is routed again with met5 obstructed round it,
-# up to met5_reroute_rounds times. The obstructions go even when a route stops, so that no saved database holds them.
-set met5_reroute_rounds 3
+# A net that still reaches met5 inside a corridor can lose its wire and be routed again with met5 obstructed round it,
+# up to met5_reroute_rounds times. In r16 such reroutes after a first route in the same process left the same nets on
+# met5 (closure stage: 98 shapes on 15 nets after three; timing ECO stage: 165, then 161, on 25 nets), while the same
+# step as the first route of a new process (flow/met5_cleanup.tcl) took the closure stage's 15 nets to 0. So the
+# count is 0 here, the count of shapes is still printed after each route, and the final ECO stage ends with
+# flow/met5_cleanup.tcl in new processes. The obstructions go even when a route stops, so that no saved database
+# holds them.
+set met5_reroute_rounds 0
 
 proc detailed_route_off_met5 {args} {
     foreach name [met5_signal_guides_down] {
