@@ -206,7 +206,11 @@ none, and the test or run that covers it. Bench runs are the ``+test=`` runs of
        on placed databases without wires.
      - moderate
      - Each detailed route obstructs met5 outside the trunks' corridors
-       (``flow/met5_keepout.tcl``).
+       and first moves signal nets' met5 guides to met4
+       (``flow/met5_keepout.tcl``); antenna repair places diodes only; the
+       final ECO stage ends by routing any signal net left on met5 again
+       with met5 obstructed round it, in a process of its own
+       (``flow/met5_cleanup.tcl``).
      - ``scripts/check_rules.py`` line ``LAYERS signal_layers`` on the final
        database in ``make signoff``.
 

@@ -781,13 +781,13 @@ something.
      - 0 route violations; 0 signal shapes on met5
      -
      - this row
-   * - r16 make signoff from a clean clone: the A/321 decoding, crossing, abort and TIMING repairs, the met5 keep-out and SRAM inputs at 0.2 ns (in progress when this row was written)
-     - e44ef2d
-     - in progress
+   * - r16 make signoff from a clean clone: the A/321 decoding, crossing, abort and TIMING repairs, the met5 keep-out and SRAM inputs at 0.2 ns; later stages pulled forward to d178034 (in progress when this row was written)
+     - e44ef2d to d178034
+     - closure stage after its first antenna round; timing ECO stage running
+     - -0.025 on the kit's max extraction of the closure route, before the timing ECO repair
+     - -0.081
+     - +0.073 (worst of the loaded corners, same)
+     - 2,241 at global route; 2,036 and 2,120 in the repair and closure stages' new global routes
+     - 0 route violations after the closure route; 98 signal shapes on met5 after its first antenna round
      -
-     -
-     -
-     -
-     -
-     -
-     - this row
+     - :doc:`r16_a321_layout`

@@ -211,3 +211,36 @@ After pulling 231e262, which changes scripts that the route, repair and
 closure stages list as inputs, the clone's databases of those three
 stages were touched so that ``make`` would not build them again; the
 timing ECO stage and everything after it run 231e262.
+
+Timing ECO stage
+----------------
+
+The first try (231e262, 13:17 UTC) read the closure database at setup
+-0.025 ns (TNS -0.081 ns) and hold +0.073 ns with 136 slew and 10
+capacitance misses on the kit's extraction, and repaired to +0.081 ns and
++0.080 ns on its estimate (41 drivers set to their strongest cell, 40
+signal buffers; 241 new, resized or moved cells). Its route moved 217
+met5 guides of 198 signal nets to met4 and dropped those nets' wires;
+from 4,261 violations it came down to 1 after about 55 passes, and left
+165 signal shapes on met5 on 25 nets, among them the closure stage's
+``u_reference/_05446_``, whose guides were now all on met1 to met4: the
+router left its guides for met5 inside the trunks' corridors, which in
+this stage leave 41,297 of the 167,835 tiles of 6.8 um open. The
+in-process reroute with met5 obstructed round the 25 nets left 161
+shapes on them.
+
+``flow/met5_cleanup.tcl`` on a copy of the closure database after its
+first round (scratch, 2 threads): the 15 nets' wires dropped, met5
+obstructed round them except 3 um beside the trunk wires, and the router
+called once in a new process; from 1,605 violations after its first pass
+it reached 0, with 0 signal shapes on met5::
+
+  met5_cleanup: 15 nets rerouted, 0 left on met5
+
+Commit d178034 makes the in-process reroutes 0 and ends the final ECO
+stage with that step, up to three times. The first try was stopped in
+its second reroute (14:20 UTC), and the stage started again at d178034;
+175e23e (diodes only in the global and detailed route stages' antenna
+repair, which r16 ran before it) came with the pull, and the clone's
+databases of the four stages before this one were touched again so that
+``make`` would not build them again.
