@@ -244,3 +244,13 @@ its second reroute (14:20 UTC), and the stage started again at d178034;
 repair, which r16 ran before it) came with the pull, and the clone's
 databases of the four stages before this one were touched again so that
 ``make`` would not build them again.
+
+The second try (d178034, from 14:22 UTC) repeated the first's repair and
+route (the same figures, 165 signal shapes on met5 on 25 nets after the
+route, no reroute within the process). Its first antenna round took the
+nets over the rule from 69 to 26 and left 151 signal shapes on met5 on 24
+nets; its second round was running at 16:25 UTC. The stage writes its
+database after its route and after each completed round, so a stop in a
+round leaves the previous round's result in ``5_5_timing.odb``; whether
+both rounds completed shows in the stage's log (``timing_eco: 2 antenna
+rounds completed``).
