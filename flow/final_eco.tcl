@@ -37,6 +37,7 @@ set output $::env(ECO_OUTPUT)
 set stage_sdc flow/sdc/bootstrap_detector_func.sdc
 set stage_typical 1
 source flow/load.tcl
+set route_end_iter 25 ;# the route passes of each detailed route (flow/met5_keepout.tcl)
 source flow/met5_keepout.tcl
 set ::rule_padding_only 1
 source flow/padding.tcl

@@ -267,7 +267,18 @@ proc met5_local_keepout {net_names} {
 # holds them.
 set met5_reroute_rounds 0
 
+# Passes of the detailed router, where a stage sets route_end_iter (0: the router's own limit of 64)
+# In r16's final ECO stage the route stood at 12 violations from its 21st pass to its 44th, when it was stopped, each
+# pass from the 40th taking 7 to 8 minutes; its timing ECO stage's second antenna round stood at 2 from the 19th pass
+# to the 27th. What such a route leaves is for the sign-off's rule check to report.
+if {![info exists route_end_iter]} {
+    set route_end_iter 0
+}
+
 proc detailed_route_off_met5 {args} {
+    if {$::route_end_iter > 0} {
+        lappend args -droute_end_iter $::route_end_iter
+    }
     foreach name [met5_signal_guides_down] {
         set wire [[[ord::get_db_block] findNet $name] getWire]
         if {$wire ne "NULL"} {
