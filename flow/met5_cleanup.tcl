@@ -33,7 +33,9 @@ foreach name $nets {
 set_routing_layers -signal met1-met5 -clock met4-met5
 set drc_report $build/reports/${tag}_drc.rpt
 file delete -force $drc_report
-set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+# At most 25 passes, as in the timing and final ECO stages (flow/met5_keepout.tcl, route_end_iter): the router also works
+# on every violation that the stage left, and r16's final ECO route stood at 12 from its 21st pass to its 44th.
+set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 25 -verbose 1} message]
 met5_keepout_remove
 if {$failed} {
     error "met5_cleanup: the route stopped: $message"
