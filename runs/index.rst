@@ -781,13 +781,13 @@ something.
      - 0 route violations; 0 signal shapes on met5
      -
      - this row
-   * - r16 make signoff from a clean clone: the A/321 decoding, crossing, abort and TIMING repairs, the met5 keep-out and SRAM inputs at 0.2 ns; later stages pulled forward to d178034 (in progress when this row was written)
-     - e44ef2d to d178034
-     - closure stage after its first antenna round; timing ECO stage running
-     - -0.025 on the kit's max extraction of the closure route, before the timing ECO repair
-     - -0.081
-     - +0.073 (worst of the loaded corners, same)
+   * - r16 make signoff from a clean clone: the A/321 decoding, crossing, abort and TIMING repairs, the met5 keep-out and SRAM inputs at 0.2 ns; later stages pulled forward to de25a73; no final ECO stage (its database lost), the met5 clean-up run by hand on the timing ECO stage's database
+     - e44ef2d to de25a73
+     - SIGNOFF FAIL, 25 passed; failed antenna (25 nets), clocks (clock-pin slew at tt, 9 pins), electrical (98 slew misses at ss, 92 of them clock trunk column inputs; 6 SRAM outputs over capacitance); DRC 0, LVS clean; clock report 3.249 to 3.672 ns, skew 0.423 ns; SRAM inputs 0 over 0.2 ns; 0 signal shapes on met5
+     - +0.029 (sign-off)
+     - 0.000
+     - +0.077 at ff (sign-off)
      - 2,241 at global route; 2,036 and 2,120 in the repair and closure stages' new global routes
-     - 0 route violations after the closure route; 98 signal shapes on met5 after its first antenna round
+     - 0 route violations after the met5 clean-up; 7,687 trunk segments off met4 and met5
      -
      - :doc:`r16_a321_layout`

@@ -254,3 +254,94 @@ database after its route and after each completed round, so a stop in a
 round leaves the previous round's result in ``5_5_timing.odb``; whether
 both rounds completed shows in the stage's log (``timing_eco: 2 antenna
 rounds completed``).
+
+The second round did not complete: the session stop cut it at 2
+violations after its 27th pass, and the next session took the first
+round's database (15:47 UTC, 1 violation, 26 nets over the antenna rule,
+151 signal shapes on met5 on 24 nets) as the stage's result rather than
+run the stage again.
+
+Final ECO stage
+---------------
+
+On the kit's extraction of that database the stage began at setup +0.027
+ns and hold +0.080 ns with 98 slew and 6 capacitance misses, 92 of the
+slew misses at the column buffers' inputs of the clock trunk (below). It
+put a buffer beside 47 gates of the 26 antenna nets, split 29 clock nets
+whose register clock pins were over 130 ps at tt, added 2 slew repeaters,
+rebalanced the delay chains (sinks at 3.243 to 3.652 ns at ss, skew
+0.410 ns, on its extraction) and repaired to setup +0.058 ns and hold
++0.082 ns on its estimate; 124 new, resized or moved cells.
+
+The first try (d178034, from 17:48 UTC) stood at 12 route violations from
+its 21st pass to its 44th, each pass from the 40th taking 7 to 8 minutes,
+and was stopped at 18:53 UTC. Commit af3d2e1 stops the routes of the
+timing and final ECO stages after 25 passes; the second try (af3d2e1,
+with ``ECO_ROUNDS=1``, one antenna round, for time) ended its route at 12
+violations, with 180 signal shapes on met5 on 31 nets and 6 nets over the
+antenna rule, and its antenna round at about 18 violations, 196 shapes on
+35 nets and 4 nets over the rule. Its clean-up route, which had no pass
+limit, was stopped at 20:40 UTC in its fourth pass (4,302, 712, 525, 353
+violations); ``make`` then deleted the stage's database, since the stop
+came inside the stage's recipe. Commit de25a73 gives the clean-up the
+same 25-pass limit.
+
+So r16 is signed off without the final ECO stage: the clean-up
+(``flow/met5_cleanup.tcl`` of de25a73) ran by hand on the timing ECO
+stage's database and its result stands as ``5_6_final_eco.odb``; ``make
+signoff`` then ran the finish stage and the sign-off. A copy of the
+clone (r16f) runs the final ECO stage again from the same database.
+
+Clock trunk root nets
+---------------------
+
+Each root inverter (``clkinv_16``) drives 43 or 49 column buffers over
+1.6 mm of the spine (0.80 pF, 0.45 pF of it wire, on the kit's max
+extraction of the timing ECO stage's route). On the kit's extraction at
+ss the root outputs read 0.80 and 0.84 ns and the column inputs 0.81 to
+1.15 ns, against the 0.75 ns limit; the root inverters' inputs read 0.49
+to 0.52 ns. The east root net's route holds 1,160 um of met5, but also 351
+um of met1, 251 um of met3 and 144 um of met2: the router took the spine
+down through the via stack to a column's pin and up again at most columns,
+so the farthest column hangs behind a chain of via stacks and met1 jogs
+(a one-off odb script over the wire, scratch). The closure and final ECO
+stages never split trunk nets (trial f10 lost 0.9 ns a level doing so).
+A branch level of ``clkbuf_16`` on the spine, each driving at most twelve
+columns, was tried at the tree stage on r16's placement (scratch, 2
+threads): 9 branch drivers, latest group 3.255 ns against 3.185 ns
+without, 1,532 delay buffers against 1,093. It was not routed, so whether
+it meets the limit after the detailed route is not known, and it is not
+in the flow.
+
+Clean-up and sign-off
+---------------------
+
+The clean-up of de25a73 (8 threads, from 20:39 UTC) took the 24 nets with
+signal shapes on met5 off it and, working on the whole design's
+violations too, ended at 0 route violations in 12 passes (2,776, 414,
+338, 191, 176, 140, 126, 124, 123, 123, 56, 0)::
+
+  met5_cleanup: 24 nets rerouted, 0 left on met5
+
+``make signoff`` (8 threads, 8 sign-off jobs) then ran the finish stage and
+the sign-off, 21:00 to 23:10 UTC (``runs/r16_signoff_excerpt.txt``)::
+
+  SIGNOFF FAIL bootstrap_detector (not signed off): 25 passed; failed: antenna, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup +0.029 ns at ss and hold +0.077 ns at ff pass in both modes; DRC 0
+markers, LVS clean, routing, gate-level runs, crossings, IR drop (0.743%)
+and power (167.3 mW at tt, an estimate) pass. What fails is what the
+final ECO stage repairs (antenna 25 nets, 9 clock pins over 150 ps at tt,
+6 SRAM data outputs over 27.56 fF, 4 signal pins over 0.75 ns at ss) and
+the trunk's 92 column inputs and 2 root outputs over 0.75 ns at ss (17
+pins at tt). The project's checks on the final database:
+
+* ``scripts/sram_pin_slew.tcl``: 0 of 586 SRAM inputs over 0.2 ns, worst
+  0.152 ns (``runs/r16_sram_pin_slew.txt``).
+* ``scripts/check_rules.py``: 0 signal shapes on met5; clock trunks 7,687
+  segments off met4 and met5 on 2,229 trunk nets (``runs/r16_compliance.txt``).
+* ``scripts/clock_report.tcl``: core clock 3.249 to 3.672 ns, skew 0.423
+  ns (``runs/r16_clock_report.txt``).
+* ``scripts/scan_shift_sim.py`` and ``scripts/reset_xsim.sh`` pass.
+
+The views (``make views``) were not written for r16.
