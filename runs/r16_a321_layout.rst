@@ -344,4 +344,9 @@ pins at tt). The project's checks on the final database:
   ns (``runs/r16_clock_report.txt``).
 * ``scripts/scan_shift_sim.py`` and ``scripts/reset_xsim.sh`` pass.
 
-The views (``make views``) were not written for r16.
+``make views VIEW_RUN=r16 VIEW_COMMIT=de25a73`` wrote the hand-off views from
+the final database and the sign-off parasitics (23:10 to 23:14 UTC), and
+``make views-check`` passed: 164 of 164 reserved tracks open, 0 of
+4,662,169 shapes outside the abstract's obstructions and pins, 0 pin
+faults, and 0 of 237 timing-model figures off by more than 10 ps at each
+corner.
