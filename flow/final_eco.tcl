@@ -29,6 +29,8 @@
 #      move to the repeater's output with them (trial f17 left an SRAM data pin at 0.931 ns, see repeater_place).
 #   slew at ss on a trunk net: its loads that sit nearer another inverter driven from the same net move to that
 #      inverter's output (trial f17 left the east root's 8 pins at 0.76 to 0.77 ns, see trunk_nets below).
+#   slew at ss on the core clock trunk's two root nets (run r16, 43 and 49 column buffers each): a level of branch
+#      buffers between each root inverter and its column buffers (see Branches below).
 # Then hold is repaired with buffers (at a margin of 0.08 ns) and setup by sizing only, the changed cells are legalized
 # with every other cell locked, the changed nets are routed, and up to two antenna rounds follow.
 
@@ -318,6 +320,93 @@ dict for {net_name db_net} $clock_nets {
         action "clock slew: [$db_net getName] split, $inserted clkbuf_16"
     }
 }
+
+# Branches on the core clock trunk's root nets
+# In run r16 each root inverter (clkinv_16 at the die centre) drove 43 and 49 column buffers along 1.6 mm of the spine
+# (0.80 pF, 0.45 pF of it wire). The detailed route took the spine down to the column buffers' pins and on along met1
+# and met3 at most of them (the east root net: met5 1,160 um, met1 351, met3 251, met2 144), and on sign-off's
+# extraction at ss the root outputs read 0.84 and 0.81 ns and 92 column inputs up to 1.176 ns, against 0.75. Here each
+# root net's column buffers, in order along the spine, go in groups of at most branch_size under a branch buffer
+# (clkbuf_16, so the polarity stays) on the spine at the group's mean x: a root net then carries four or five branch
+# inputs and a branch net a quarter of the spine, with its wires routed again. Every core clock sink gains the same
+# level; the port budgets follow the mean arrival (the SDC's at_mean_arrival), and the delay chains and the hold and
+# setup repair below run on the new tree. An antenna diode on a root net goes with the load nearest it. A root net
+# with branch_size loads or fewer is left as it is.
+set branch_size 12
+set branch_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set branch_count 0
+foreach root_name {trunk_root_west trunk_root_east} {
+    set root [$block findInst $root_name]
+    if {$root eq "NULL"} {
+        error "final_eco: the clock trunk has no $root_name"
+    }
+    set root_net [[driver_of_inst $root] getNet]
+    set loads {}
+    foreach iterm [loads_of $root_net] {
+        lappend loads [list $iterm {*}[centre_of $iterm]]
+    }
+    if {[llength $loads] <= $branch_size} {
+        action "trunk branches: [$root_net getName] has [llength $loads] loads, left as it is"
+        continue
+    }
+    set loads [lsort -real -index 1 $loads]
+    lassign [centre_of [driver_of_inst $root]] root_x spine_y
+    set groups [expr {([llength $loads] + $branch_size - 1) / $branch_size}]
+    set group_nets {}
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * [llength $loads] / $groups}] \
+            [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+        set box [macro_under $x $spine_y]
+        if {$box ne {}} {
+            lassign $box x0 y0 x1 y1
+            set x [expr {$x - $x0 < $x1 - $x ? $x0 - 5.0 : $x1 + 5.0}]
+        }
+        set name trunk_branch_$branch_count
+        incr branch_count
+        if {[$block findInst $name] ne "NULL"} {
+            error "final_eco: $name exists"
+        }
+        set inst [odb::dbInst_create $block $branch_master $name]
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($spine_y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $root_net
+        set branch_net [odb::dbNet_create $block ${name}_net]
+        $branch_net setSigType CLOCK
+        [$inst findITerm X] connect $branch_net
+        foreach member $members {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $branch_net
+            lappend group_nets [list $branch_net {*}[lrange $member 1 2]]
+        }
+        dict set touched [$branch_net getName] 1
+        action [format "trunk branches: %s at x %.1f um drives %d loads of %s" $name $x [llength $members] \
+            [$root_net getName]]
+    }
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+            continue
+        }
+        set place [centre_of $iterm]
+        set nearest {}
+        foreach entry $group_nets {
+            set d [expr {abs([lindex $entry 1] - [lindex $place 0]) + abs([lindex $entry 2] - [lindex $place 1])}]
+            if {$nearest eq {} || $d < [lindex $nearest 0]} {
+                set nearest [list $d [lindex $entry 0]]
+            }
+        }
+        $iterm disconnect
+        $iterm connect [lindex $nearest 1]
+        action "trunk branches: diode [[$iterm getInst] getName] moved to [[lindex $nearest 1] getName]"
+    }
+    set wire [$root_net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    dict set touched [$root_net getName] 1
+}
+puts "final_eco: $branch_count trunk branch buffers"
 
 # Signal pins over 0.7 ns at ss, with the test controls free (constant nets count in the slew check too)
 unset_case_analysis [get_ports scan_enable]
