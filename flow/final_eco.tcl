@@ -29,6 +29,8 @@
 #      move to the repeater's output with them (trial f17 left an SRAM data pin at 0.931 ns, see repeater_place).
 #   slew at ss on a trunk net: its loads that sit nearer another inverter driven from the same net move to that
 #      inverter's output (trial f17 left the east root's 8 pins at 0.76 to 0.77 ns, see trunk_nets below).
+#   capacitance at ss over a driver pin's limit (run r16: six SRAM data outputs at 34 to 131 fF against 27.56): a
+#      buf_8 beside the pin for all of the net's loads.
 #   slew at ss on the core clock trunk's two root nets (run r16, 43 and 49 column buffers each): a level of branch
 #      buffers between each root inverter and its column buffers (see Branches below).
 # Then hold is repaired with buffers (at a margin of 0.08 ns) and setup by sizing only, the changed cells are legalized
@@ -541,6 +543,43 @@ dict for {net_name pin_names} $slow_pins {
         -net_name final_eco_net_$counter
     incr counter
     action "slew: buf_8 $name [lindex $location 2] from [timing_pin_name $driver] to $pin_names, with $diodes diodes"
+}
+
+# Capacitance over the limit at ss on a driver pin: a buf_8 beside the pin takes every load of the net, diodes too, so
+# that the long wire hangs on the buffer. In run r16 six SRAM data outputs (limit 27.56 fF) drove 34 to 131 fF of wire
+# to their registers, and the stage's slew pass, which buffers at the halfway point only where a load's slew is over the
+# aim, left all six. Where the net is a clock net or the pin is not a driver, the miss is written down and left.
+set capacitance_report ${split_report}_capacitance_slow.txt
+report_check_types -max_capacitance -violators -scenes slow > $capacitance_report
+set channel [open $capacitance_report]
+set capacitance_lines [split [read $channel] \n]
+close $channel
+set capacitance_pins {}
+foreach line $capacitance_lines {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] && [lsearch -exact $capacitance_pins $pin_name] < 0} {
+        lappend capacitance_pins $pin_name
+    }
+}
+foreach pin_name $capacitance_pins {
+    set db_net [db_net_of $pin_name]
+    set driver [expr {$db_net eq "NULL" ? "NULL" : [driver_of $db_net]}]
+    if {$driver eq "NULL" || [timing_pin_name $driver] ne $pin_name || [$db_net getSigType] ne "SIGNAL"} {
+        action "capacitance left: $pin_name"
+        continue
+    }
+    set load_pins {}
+    foreach iterm [$db_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend load_pins [timing_pin_name $iterm]
+        }
+    }
+    set name final_eco_buffer_$counter
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [string map {\\ {}} [$db_net getName]]] \
+        -load_pins [get_pins $load_pins] -location [centre_of $driver] -buffer_name $name \
+        -net_name final_eco_net_$counter
+    incr counter
+    dict set touched [$db_net getName] 1
+    action "capacitance: buf_8 $name beside $pin_name on [$db_net getName], [llength $load_pins] loads"
 }
 report_stage fixed
 

@@ -81,7 +81,7 @@ output_ns = [0.0, 9.0]
 name = ["u_capture/u_c*/u_macro/addr0*", "u_capture/u_c*/u_macro/addr1*", "u_capture/u_c*/u_macro/wmask0*",
         "u_w*/u_macro/addr0*", "u_w*/u_macro/addr1*", "u_w*/u_macro/wmask0*",
         "u_p*/u_macro/addr0*", "u_p*/u_macro/addr1*", "u_p*/u_macro/wmask0*"]
-reason = "the kit's Liberty limits these pins to 0.04 ns, which no sky130hd cell meets at ss; the SDC holds every SRAM input to 0.2 ns instead, which a driver or repair buffer beside the pin meets"
+reason = "the kit's Liberty limits these pins to 0.04 ns, which no sky130hd cell meets at ss; the flow's copy of the SRAM Liberty holds every SRAM input to 0.2 ns instead, which a driver or repair buffer beside the pin meets, and scripts/sram_pin_slew.tcl checks every SRAM input against 0.2 ns on the sign-off extraction"
 
 # Configuration and status handshakes between the fabric and core clocks
 [[crossing]]
