@@ -8,7 +8,9 @@ across it on the reserved met4 tracks. This page gives what you need to place,
 connect and time the block.
 
 The block is not signed off (see the README). The figures below are those
-of release 1.0, run r07 of commit 9246114, unless they say otherwise. The
+of run r16, whose views are delivered: its final database was built by the
+flow of commit de25a73 (from a clone of commit e44ef2d), and ``make views
+VIEW_RUN=r16`` wrote the views from it and its sign-off parasitics. The
 block's timing rests on the SRAMs' typical-only views, so the timing
 figures are estimates.
 
@@ -65,31 +67,33 @@ The checks
 the database: every reserved met4 track in a tuner crossing column is open
 from the south to the north edge, every metal shape of the block lies inside
 the obstructions and pins of its layer, and every pin is on its own layer,
-rectangle and edge. On run r07's final database the abstract passes all
-three, with 164 of 164 tracks open and none of 4,731,895 shapes uncovered
-(and on run r05's route before its repair, none of 3,475,454). The abstract that OpenROAD writes with
-``-bloat_occupied_layers`` obstructs all of met4 and fails with 0 of the
-164 tracks open, and an abstract with one met4 strip taken out fails with
-25 shapes uncovered.
+rectangle and edge. On r16's final database the abstract passes all
+three, with 164 of 164 tracks open, 0 of 4,662,169 shapes uncovered and 0
+faults in 176 pins. The check fails on bad abstracts: the abstract that
+OpenROAD writes with ``-bloat_occupied_layers`` obstructs all of met4 and
+fails with 0 of the 164 tracks open, and an abstract with one met4 strip
+taken out fails with 25 shapes uncovered.
 
 ``scripts/check_timing_model.py`` times the routed block on a corner's
 parasitics and that corner's model in a wrapper, each in a session of its
 own, with port delays of zero, no derate and no uncertainty. It compares
 setup and hold of every input and clock-to-output of every output, port by
-port, within 10 ps. On run r07's views and sign-off parasitics none of the
-237 figures is off at any corner, the largest difference being 0.4 ps. The first models it was run on had been written with
-the constraints' 20 fF output load folded into the parasitics, so that each
-clock-to-output counted that load twice. They failed by up to 75 ps at ss
-(``ahb_hrdata[16]``), and ``flow/views.tcl`` now takes the output loads off
-before it reads the parasitics. A model of another corner (ff against ss)
-fails on 211 of 237 figures.
+port, within 10 ps. On r16's views and sign-off parasitics 0 of the 237
+figures is off by more than 10 ps at any corner; the largest difference is
+0.5 ps (the clock-to-output of ``dec_reliability[2]`` at ss).
+``flow/views.tcl`` takes the constraints' 20 fF output loads off before it
+reads the parasitics, since a load folded into the parasitics counts twice
+in each clock-to-output. The check fails on bad models: models written
+with the loads folded in failed by up to 75 ps at ss (``ahb_hrdata[16]``),
+and a model of another corner (ff against ss) fails on 211 of 237
+figures.
 
 Outline
 -------
 
-The outline is fixed at RTL freeze by commit c367bef and is the same as
-that of run r05 (commit aadfa02); run r07 was built in it. The block is a rectangle
-with its origin at the lower-left corner of the die.
+The outline is fixed at RTL freeze by commit c367bef, and r16 was built
+in it. The block is a rectangle with its origin at the lower-left corner
+of the die.
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +123,8 @@ The table below is generated from the final database by
 ``scripts/pin_table.py`` (``openroad -python -no_splash -exit
 scripts/pin_table.py build/flow/6_final.odb doc/integration.rst``); do not
 edit it by hand. Positions are the centres of the pins along their edges,
-in block coordinates. The pins are those of run r07, commit 9246114
-(the same as run r05's).
+in block coordinates. The pins are those of run r16's final database
+(commit de25a73).
 
 .. pin table begin
 
@@ -1282,26 +1286,27 @@ Clocks
    * - ``core_clk``
      - south edge near the south-west corner, met4
      - 12.52 ns
-     - 3.396 to 4.546 ns
-     - 1.150 ns
+     - 3.249 to 3.672 ns
+     - 0.423 ns
    * - ``fabric_clk``
      - south edge, met4
      - 20 ns
-     - 1.990 to 2.072 ns
-     - 0.082 ns
+     - 1.489 to 2.022 ns
+     - 0.533 ns
 
-The two clocks are asynchronous to each other. The figures are run r07's,
+The two clocks are asynchronous to each other. The figures are r16's,
 from ``scripts/clock_report.tcl`` on the sign-off extraction at ss, over
-register and SRAM clock pins (``runs/r07_clock_report.txt``): the earliest
-core_clk sink is an SRAM clock pin (3.396 ns), the earliest register 3.460
-ns, the latest a register of the reference generator (4.546 ns). The
+register and SRAM clock pins (``runs/r16_clock_report.txt``): the earliest
+core_clk sink is a register (3.249 ns), the earliest SRAM clock pin 3.268
+ns, the latest sink ``u_profile/row_bits[3]`` (3.672 ns). The
 specification limits the core clock's insertion delay to 3.5 ns and its
-skew to 0.6 ns, so both are misses. The registers that take the block's
-ports are closer: their spread at ss is 0.359 ns about a mean of 3.832 ns
-for core_clk and 0.045 ns about 1.941 ns for fabric_clk (sign-off port
-skew). Balance your clock tree to the block's ``core_clk`` and
-``fabric_clk`` pins against the insertion delay that the timing models
-carry on their clock pins, which is that of run r07.
+skew to 0.6 ns, so the insertion is a miss and the skew is within the
+limit. The registers that take the block's ports are closer: at ss they lie
+within 0.213 ns of a mean of 3.217 ns for core_clk and within 0.042 ns of
+a mean of 1.894 ns for fabric_clk (sign-off port skew). Balance your clock
+tree to the block's ``core_clk`` and ``fabric_clk`` pins against the
+insertion delay that the timing models carry on their clock pins, which
+is that of r16.
 
 Resets
 ------
@@ -1364,8 +1369,8 @@ period, and the pin has no hold check.
 Scan
 ----
 
-Every flop is a scan flop on one of nine chains, stitched by location in
-run r07:
+Every flop is a scan flop on one of nine chains, stitched by location.
+The lengths are those of r16's final netlist:
 
 .. list-table::
    :header-rows: 1
@@ -1375,7 +1380,7 @@ run r07:
      - Flops each
    * - 0 to 7 (``scan_in[0..7]`` to ``scan_out[0..7]``)
      - ``core_clk``
-     - 1,381 or 1,382 (11,051 in all)
+     - 1,253 (chains 0 to 6) or 1,254 (chain 7), 10,025 in all
    * - 8 (``scan_in[8]`` to ``scan_out[8]``)
      - ``fabric_clk``
      - 305
@@ -1398,12 +1403,12 @@ Power and IR drop
    * - ss_100C_1v60
      - not measured
    * - tt_025C_1v80
-     - 175.7 (estimate)
+     - 167.3 (estimate)
    * - ff_n40C_1v95
      - not measured
 
-The tt figure is that of run r11's sign-off, the run of the delivered views,
-on the workload in functional mode with 4 mW for each SRAM. The sign-off command measures power at the typical
+The tt figure is that of r16's sign-off, on the workload in functional
+mode with 4 mW for each SRAM. The sign-off command measures power at the typical
 corner only.
 
 .. list-table::
@@ -1413,15 +1418,16 @@ corner only.
      - Static drop inside the block
      - Left to the chip's grid
    * - ``VPWR``
-     - 0.754% (13.6 mV)
-     - 2.24%
-   * - ``VGND``
-     - 0.750% (13.5 mV)
+     - 0.743% (13.4 mV)
      - 2.25%
+   * - ``VGND``
+     - 0.717% (12.9 mV)
+     - 2.28%
 
 The specification allows a static drop of 3% of the supply on each rail
 from the chip's supply to the block's cells. The block's share is measured
-with its edge pins as ideal sources and 4 mW for each SRAM in run r11, and
+with its edge pins as ideal sources and 4 mW for each SRAM in r16's
+sign-off, and
 what is left, 3% minus that drop rounded down, is your grid's budget from
 the supply to the block's pins.
 
@@ -1447,12 +1453,13 @@ check sees the block's side of each net.
 What is not signed off
 ----------------------
 
-* The block itself: run r07 gave SIGNOFF FAIL. Setup and hold in both
-  modes, DRC, LVS, IR drop and power pass; antenna (71 nets), slew (652
-  pins at ss) and capacitance (two SRAM read-data pins at 30 fF against
-  27.56), clock-pin slew at tt, clock insertion (4.546 ns) and skew (1.150
-  ns), the clock-trunk rule and 80 registers of the rtl check are open
-  (see the README and ``signoff/pending``). An antenna miss inside the
+* The block itself: r16's sign-off gave SIGNOFF FAIL. Setup and hold in
+  both modes, DRC, LVS, IR drop, power, the rtl check and the core clock
+  skew pass; antenna (25 nets), slew (98 pins at ss, 92 of them column
+  buffer inputs of the core clock trunk at up to 1.176 ns, and 17 at tt),
+  capacitance (6 SRAM data outputs over 27.56 fF, up to 131 fF),
+  clock-pin slew at tt (9 pins), core clock insertion (3.672 ns) and the
+  clock-trunk rule are open (see the README and ``signoff/pending``). An antenna miss inside the
   block can matter to your own antenna check only through the block's
   pins, whose areas the abstract gives.
 * The timing models rest on the SRAMs' typical-only views, and they leave
