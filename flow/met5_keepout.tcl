@@ -6,6 +6,70 @@
 # its database.
 set met5_keepout_tile_um 6.8
 
+# The clock trunk nets, as scripts/check_rules.py finds them: from each clock port, the nets whose loads, antenna diodes
+# aside, are all buffers and inverters (one input, one output) or clock gates' CLK pins, followed down through those
+# cells. A clock net that reaches a register or SRAM clock pin, and any net below it, counts as a signal here: in r16f's
+# final database the fabric clock's leaf net clknet_leaf_18_fabric_clk, which the final ECO stage's split left driving
+# three clkbuf_16 below a net that also drives registers, kept 3 shapes on met5, which the clean-up, taking every CLOCK
+# net for a trunk, left. Returns a dict keyed by net name.
+set met5_clock_ports {core_clk fabric_clk}
+proc met5_tree_load {iterm} {
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[regexp {__(sdlclkp|dlclkp)_\d+$} $name]} {
+        return [expr {[[$iterm getMTerm] getName] eq "CLK"}]
+    }
+    return [regexp {__(clkbuf|buf|clkinv|inv|clkinvlp|dlygate|dlymetal|clkdlybuf)\w*_\d+$} $name]
+}
+proc met5_trunk_nets {} {
+    set block [ord::get_db_block]
+    set trunks [dict create]
+    set queue {}
+    foreach port $::met5_clock_ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "met5_trunk_nets: no clock port $port with a net"
+        }
+        lappend queue [$bterm getNet]
+    }
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 0} {
+            continue
+        }
+        set tree 1
+        foreach iterm $loads {
+            if {![met5_tree_load $iterm]} {
+                set tree 0
+                break
+            }
+        }
+        if {!$tree} {
+            continue
+        }
+        dict set trunks [$net getName] 1
+        foreach iterm $loads {
+            foreach other [[$iterm getInst] getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                    lappend queue [$other getNet]
+                }
+            }
+        }
+    }
+    return $trunks
+}
+
 # Boxes of a routed wire on one layer, via landings included
 proc wire_boxes_on {wire layer} {
     set boxes {}
@@ -40,6 +104,7 @@ proc wire_boxes_on {wire layer} {
 }
 
 proc met5_keepout_add {} {
+    set trunks [met5_trunk_nets]
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set met5 [$tech findLayer met5]
@@ -61,7 +126,7 @@ proc met5_keepout_add {} {
     set boxes {}
     set trunk_nets 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
+        if {![dict exists $trunks [$net getName]]} {
             continue
         }
         incr trunk_nets
@@ -129,14 +194,15 @@ proc met5_keepout_remove {} {
 }
 
 # Count signal shapes on met5
-# Every net other than a trunk net (signal type CLOCK) counts, with the met5 landing of a via4.
+# Every net other than a trunk net (met5_trunk_nets) counts, with the met5 landing of a via4.
 proc met5_signal_shapes {} {
+    set trunks [met5_trunk_nets]
     set block [ord::get_db_block]
     set met5 [[ord::get_db_tech] findLayer met5]
     set count 0
     set nets {}
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $trunks [$net getName]]} {
             continue
         }
         set on_met5 [llength [wire_boxes_on [$net getWire] $met5]]
@@ -155,13 +221,14 @@ proc met5_signal_shapes {} {
 # met5 guide of a net other than a trunk net becomes a met4 guide of the same box, and the net loses its wires, so that
 # the route goes on met4, where the jumper's segment lay before. Returns the nets.
 proc met5_signal_guides_down {} {
+    set trunks [met5_trunk_nets]
     set block [ord::get_db_block]
     set met4 [[ord::get_db_tech] findLayer met4]
     set met5 [[ord::get_db_tech] findLayer met5]
     set nets {}
     set count 0
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND CLOCK}} {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $trunks [$net getName]]} {
             continue
         }
         set moved 0
@@ -190,6 +257,7 @@ set met5_local_window_um 20.0
 set met5_trunk_margin_um 3.0
 
 proc met5_local_keepout {net_names} {
+    set trunks [met5_trunk_nets]
     set block [ord::get_db_block]
     set met5 [[ord::get_db_tech] findLayer met5]
     set dbu [$block getDbUnitsPerMicron]
@@ -199,7 +267,7 @@ proc met5_local_keepout {net_names} {
 
     set trunk_boxes {}
     foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        if {[$net getWire] ne "NULL" && [dict exists $trunks [$net getName]]} {
             lappend trunk_boxes {*}[wire_boxes_on [$net getWire] $met5]
         }
     }
