@@ -791,3 +791,13 @@ something.
      - 0 route violations after the met5 clean-up; 7,687 trunk segments off met4 and met5
      -
      - :doc:`r16_a321_layout`
+   * - r16f the final ECO stage of de25a73 again on r16's timing ECO database (one antenna round), in a copy of the r16 clone
+     - de25a73
+     - SIGNOFF FAIL, 26 passed; failed antenna (5 nets), electrical (94 slew misses at ss, 92 of them clock trunk column inputs; 6 SRAM outputs over capacitance); clocks pass; clock report 3.254 to 3.961 ns, skew 0.708 ns; 3 met5 shapes on a fabric clock leaf net
+     - +0.063 (sign-off)
+     - 0.000
+     - +0.068 at ff (sign-off)
+     - as r16
+     - 0 route violations after the met5 clean-up; 7,923 trunk segments off met4 and met5
+     -
+     - :doc:`r16_a321_layout`

@@ -330,11 +330,12 @@ the sign-off, 21:00 to 23:10 UTC (``runs/r16_signoff_excerpt.txt``)::
 
 Setup +0.029 ns at ss and hold +0.077 ns at ff pass in both modes; DRC 0
 markers, LVS clean, routing, gate-level runs, crossings, IR drop (0.743%)
-and power (167.3 mW at tt, an estimate) pass. What fails is what the
-final ECO stage repairs (antenna 25 nets, 9 clock pins over 150 ps at tt,
-6 SRAM data outputs over 27.56 fF, 4 signal pins over 0.75 ns at ss) and
-the trunk's 92 column inputs and 2 root outputs over 0.75 ns at ss (17
-pins at tt). The project's checks on the final database:
+and power (167.3 mW at tt, an estimate) pass. What fails: antenna 25
+nets, 9 clock pins over 150 ps at tt and 4 signal pins over 0.75 ns at ss,
+which the final ECO stage repairs; 6 SRAM data outputs over 27.56 fF,
+for which that stage had no step until 440f110 (see r16f below); and the
+trunk's 92 column inputs and 2 root outputs over 0.75 ns at ss (17 pins at
+tt). The project's checks on the final database:
 
 * ``scripts/sram_pin_slew.tcl``: 0 of 586 SRAM inputs over 0.2 ns, worst
   0.152 ns (``runs/r16_sram_pin_slew.txt``).
@@ -350,3 +351,49 @@ the final database and the sign-off parasitics (23:10 to 23:14 UTC), and
 4,662,169 shapes outside the abstract's obstructions and pins, 0 pin
 faults, and 0 of 237 timing-model figures off by more than 10 ps at each
 corner.
+
+Run r16f: the final ECO stage again
+-----------------------------------
+
+r16f is a copy of the r16 clone that ran the final ECO stage of de25a73
+again from the same timing ECO database (6 threads, ``ECO_ROUNDS=1``,
+20:40 to 22:32 UTC), then the clean-up (35 nets with signal shapes on met5
+to 0, route violations 4,302 to 0 in 22 passes, to 23:20 UTC) and ``make
+signoff`` (finish and sign-off, 13 threads and 13 jobs, 00:05 to 01:35
+UTC on 28 December; the first start at 23:21 UTC was cut by the session
+stop). The stage put a buffer beside 47 gates of the antenna nets, split
+29 clock nets with register clock pins over 130 ps at tt, added 2 slew
+repeaters and 5 delay buffers, and repaired to setup +0.058 ns and hold
++0.082 ns on its estimate; 124 new, resized or moved cells. On its own
+estimate 94 slew and 6 capacitance misses were left after its fixes: its
+trunk step (loads moved to a sibling inverter) found no column buffer
+nearer another root, and it had no step for capacitance.
+
+Sign-off (``runs/r16f_signoff_excerpt.txt``)::
+
+  SIGNOFF FAIL bootstrap_detector (not signed off): 26 passed; failed: antenna, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Against r16: clocks now pass (no register clock pin over 150 ps at tt);
+antenna falls from 25 nets to 5 (``u_reference/_05618_`` at 557.94 against
+400, ``u_reference/_05989_`` at 562.09, ``u_reference/_06243_`` at 403.14
+and 2 more, all on met3); slew is 94 pins at ss (the 92 trunk column
+inputs, up to 1.176 ns, and the 2 root outputs) and 17 at tt; the same 6
+SRAM data outputs are over 27.56 fF at every corner. Setup +0.063 ns at
+ss, hold +0.068 ns at ff; DRC, LVS, routing, gate-level runs, crossings,
+IR drop and power pass. The project's checks on the final database:
+
+* ``scripts/clock_report.tcl``: core clock 3.254 to 3.961 ns, skew 0.708
+  ns (``runs/r16f_clock_report.txt``): the latest sink now hangs below
+  one of the stage's clock splits (a ``clkbuf_16`` level of 0.374 ns
+  under a gate clone), so insertion and skew both miss.
+* ``scripts/check_rules.py``: clock trunks 7,923 segments off met4 and
+  met5 on 2,264 trunk nets; 3 signal shapes on met5 on
+  ``clknet_leaf_18_fabric_clk`` (``runs/r16f_compliance.txt``). That net
+  drives only three of the stage's split buffers, below a net that also
+  drives registers, so the rule counts it as a signal, while the clean-up
+  took every CLOCK net for a trunk. Commit 252a93a has the keep-out and
+  the clean-up find the trunks from the clock ports as the rule does; on
+  r16f's final database its ``met5_signal_shapes`` finds this net's 3
+  shapes and 2,264 trunk nets.
+* ``scripts/sram_pin_slew.tcl``: 0 of 586 over 0.2 ns, worst 0.152 ns.
+* ``scripts/scan_shift_sim.py`` and ``scripts/reset_xsim.sh`` pass.
