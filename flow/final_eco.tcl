@@ -38,6 +38,11 @@
 
 set stage_input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
+# ECO_ANTENNA_ONLY=1 makes an antenna pass of the stage on its own result: only the antenna fixes, then the repair,
+# the legalization and the route. The met5 clean-up's routes after the stage's antenna rounds leave a few nets over the
+# rule (r16f: the stage ended at 4 nets by check_antennas, its sign-off found 5 after the clean-up).
+set antenna_only [expr {[info exists ::env(ECO_ANTENNA_ONLY)] && $::env(ECO_ANTENNA_ONLY)}]
+set tag [expr {$antenna_only ? "5_6_antenna_eco" : "5_6_final_eco"}]
 set stage_sdc flow/sdc/bootstrap_detector_func.sdc
 set stage_typical 1
 source flow/load.tcl
@@ -47,7 +52,7 @@ set ::rule_padding_only 1
 source flow/padding.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set split_report $build/reports/5_6_final_eco
+set split_report $build/reports/$tag
 source flow/split_nets.tcl
 set ::clock_tree_built 1
 read_sdc $stage_sdc
@@ -59,7 +64,7 @@ read_spef -corner slow $build/${spef_base}_max.spef
 read_spef -corner typical $build/${spef_base}_nom.spef
 read_spef -corner fast $build/${spef_base}_min.spef
 
-set actions [open $build/reports/5_6_final_eco_actions.txt w]
+set actions [open $build/reports/${tag}_actions.txt w]
 proc action {text} {
     puts $::actions $text
     puts "final_eco: $text"
@@ -154,7 +159,13 @@ proc movable_driver {db_net} {
     return $inst
 }
 
+# New buffers are numbered on from an earlier pass's (odb names must be unique)
 set counter 0
+foreach inst [$block getInsts] {
+    if {[regexp {^final_eco_buffer_(\d+)$} [$inst getName] -> number]} {
+        set counter [expr {max($counter, $number + 1)}]
+    }
+}
 proc buffer_beside {load cell why} {
     set db_net [$load getNet]
     set sta_net [get_nets [string map {\\ {}} [$db_net getName]]]
@@ -250,7 +261,7 @@ foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 # Antenna leftovers, from the rule check of the routed wires
-set antenna_report $build/reports/5_6_final_eco_antennas_before.rpt
+set antenna_report $build/reports/${tag}_antennas_before.rpt
 check_antennas -report_file $antenna_report
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
@@ -276,6 +287,11 @@ foreach line $antenna_lines {
         lappend violations [list $net_name $pin_name]
     }
 }
+if {$antenna_only && [llength $violations] == 0} {
+    puts "final_eco: antenna pass: no net over the antenna rule, the database is written unchanged"
+    write_db $build/$output
+    exit
+}
 foreach violation $violations {
     lassign $violation net_name pin_name
     set db_net [$block findNet $net_name]
@@ -296,297 +312,19 @@ foreach violation $violations {
     }
 }
 
-# Clock pins over 130 ps at tt
-set clock_nets [dict create]
-foreach pin_name [sink_clock_pins_over typical 0.13] {
-    set db_net [db_net_of $pin_name]
-    if {![dict exists $touched [$db_net getName]] && ![drives_trunk $db_net]} {
-        dict set clock_nets [$db_net getName] $db_net
-    }
-}
-set ::split_clock_span 200.0
-set clock_split 0
-dict for {net_name db_net} $clock_nets {
-    dict set touched $net_name 1
-    set loads [loads_of $db_net]
-    if {[llength $loads] == 1} {
-        set mover [movable_driver $db_net]
-        if {$mover ne "NULL"} {
-            move_beside $mover [lindex $loads 0] "clock slew"
-        } else {
-            buffer_beside [lindex $loads 0] sky130_fd_sc_hd__clkbuf_8 "clock slew"
-        }
-    } else {
-        set inserted [split_net $db_net clock sky130_fd_sc_hd__clkbuf_16 final_eco_clock_split final_eco_clock_net \
-            clock_split]
-        action "clock slew: [$db_net getName] split, $inserted clkbuf_16"
-    }
+# The clock-pin, trunk, slew and capacitance fixes (flow/final_eco_fixes.tcl); an antenna pass skips them
+if {!$antenna_only} {
+    source flow/final_eco_fixes.tcl
 }
 
-# Branches on the core clock trunk's root nets
-# In run r16 each root inverter (clkinv_16 at the die centre) drove 43 and 49 column buffers along 1.6 mm of the spine
-# (0.80 pF, 0.45 pF of it wire). The detailed route took the spine down to the column buffers' pins and on along met1
-# and met3 at most of them (the east root net: met5 1,160 um, met1 351, met3 251, met2 144), and on sign-off's
-# extraction at ss the root outputs read 0.84 and 0.81 ns and 92 column inputs up to 1.176 ns, against 0.75. Here each
-# root net's column buffers, in order along the spine, go in groups of at most branch_size under a branch buffer
-# (clkbuf_16, so the polarity stays) on the spine at the group's mean x: a root net then carries four or five branch
-# inputs and a branch net a quarter of the spine, with its wires routed again. Every core clock sink gains the same
-# level; the port budgets follow the mean arrival (the SDC's at_mean_arrival), and the delay chains and the hold and
-# setup repair below run on the new tree. An antenna diode on a root net goes with the load nearest it. A root net
-# with branch_size loads or fewer is left as it is.
-set branch_size 12
-set branch_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set branch_count 0
-foreach root_name {trunk_root_west trunk_root_east} {
-    set root [$block findInst $root_name]
-    if {$root eq "NULL"} {
-        error "final_eco: the clock trunk has no $root_name"
-    }
-    set root_net [[driver_of_inst $root] getNet]
-    set loads {}
-    foreach iterm [loads_of $root_net] {
-        lappend loads [list $iterm {*}[centre_of $iterm]]
-    }
-    if {[llength $loads] <= $branch_size} {
-        action "trunk branches: [$root_net getName] has [llength $loads] loads, left as it is"
-        continue
-    }
-    set loads [lsort -real -index 1 $loads]
-    lassign [centre_of [driver_of_inst $root]] root_x spine_y
-    set groups [expr {([llength $loads] + $branch_size - 1) / $branch_size}]
-    set group_nets {}
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {$group * [llength $loads] / $groups}] \
-            [expr {($group + 1) * [llength $loads] / $groups - 1}]]
-        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-        set box [macro_under $x $spine_y]
-        if {$box ne {}} {
-            lassign $box x0 y0 x1 y1
-            set x [expr {$x - $x0 < $x1 - $x ? $x0 - 5.0 : $x1 + 5.0}]
-        }
-        set name trunk_branch_$branch_count
-        incr branch_count
-        if {[$block findInst $name] ne "NULL"} {
-            error "final_eco: $name exists"
-        }
-        set inst [odb::dbInst_create $block $branch_master $name]
-        $inst setLocation [expr {round($x * $dbu)}] [expr {round($spine_y * $dbu)}]
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $root_net
-        set branch_net [odb::dbNet_create $block ${name}_net]
-        $branch_net setSigType CLOCK
-        [$inst findITerm X] connect $branch_net
-        foreach member $members {
-            set iterm [lindex $member 0]
-            $iterm disconnect
-            $iterm connect $branch_net
-            lappend group_nets [list $branch_net {*}[lrange $member 1 2]]
-        }
-        dict set touched [$branch_net getName] 1
-        action [format "trunk branches: %s at x %.1f um drives %d loads of %s" $name $x [llength $members] \
-            [$root_net getName]]
-    }
-    foreach iterm [$root_net getITerms] {
-        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
-            continue
-        }
-        set place [centre_of $iterm]
-        set nearest {}
-        foreach entry $group_nets {
-            set d [expr {abs([lindex $entry 1] - [lindex $place 0]) + abs([lindex $entry 2] - [lindex $place 1])}]
-            if {$nearest eq {} || $d < [lindex $nearest 0]} {
-                set nearest [list $d [lindex $entry 0]]
-            }
-        }
-        $iterm disconnect
-        $iterm connect [lindex $nearest 1]
-        action "trunk branches: diode [[$iterm getInst] getName] moved to [[lindex $nearest 1] getName]"
-    }
-    set wire [$root_net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    dict set touched [$root_net getName] 1
-}
-puts "final_eco: $branch_count trunk branch buffers"
-
-# Signal pins over 0.7 ns at ss, with the test controls free (constant nets count in the slew check too)
-unset_case_analysis [get_ports scan_enable]
-unset_case_analysis [get_ports test_mode]
-set slow_pins [dict create]
-set trunk_nets [dict create]
-foreach pin_name [pins_over slow 0.7 0] {
-    set db_net [db_net_of $pin_name]
-    if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK" && [drives_trunk $db_net] &&
-        ![dict exists $touched [$db_net getName]]} {
-        dict set trunk_nets [$db_net getName] $db_net
-        continue
-    }
-    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [dict exists $touched [$db_net getName]]} {
-        if {$db_net ne "NULL" && [$db_net getSigType] ne "SIGNAL"} {
-            action "slew left: $pin_name on the [string tolower [$db_net getSigType]] net [$db_net getName]"
-        }
-        continue
-    }
-    dict lappend slow_pins [$db_net getName] $pin_name
-}
-set_case_analysis 0 [get_ports scan_enable]
-set_case_analysis 0 [get_ports test_mode]
-
-# Trunk nets over the aim at ss: each load that sits nearer another trunk inverter driven from the same net moves to
-# that inverter's output net. In trial f17 (record f15) the east root's net carried 0.750 pF (7 column inverters,
-# 1,640 um of wire) against the west root's 0.586 pF (6), and its pins read 0.76 to 0.77 ns at ss; the pair of column
-# inverters at the die centre sits 10 um from the west root and 30 um from the east one, where the tree stage hung it
-# to even the two roots' pin counts. Moved, it leaves each root about 0.67 pF. The arrivals change by a few tens of ps
-# (the east columns earlier, the west ones later), which the hold and setup repair below see, on the placement
-# estimate of the two nets.
-proc trunk_inverter {iterm} {
-    set inst [$iterm getInst]
-    return [expr {[string match trunk_* [$inst getName]] &&
-        [regexp {__(clkinv|clkbuf)_\d+$} [[$inst getMaster] getName]]}]
-}
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-dict for {net_name db_net} $trunk_nets {
-    set driver [driver_of $db_net]
-    set input_net "NULL"
-    foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set input_net [$iterm getNet]
-        }
-    }
-    set siblings {}
-    if {$input_net ne "NULL"} {
-        foreach iterm [loads_of $input_net] {
-            if {[trunk_inverter $iterm] && [$iterm getInst] ne [$driver getInst]} {
-                set sibling_driver [driver_of_inst [$iterm getInst]]
-                if {$sibling_driver ne "NULL"} {
-                    lappend siblings $sibling_driver
-                }
-            }
-        }
-    }
-    set moved 0
-    foreach load [loads_of $db_net] {
-        if {![trunk_inverter $load]} {
-            continue
-        }
-        set place [centre_of $load]
-        set nearest $driver
-        foreach sibling $siblings {
-            if {[distance $place [centre_of $sibling]] < [distance $place [centre_of $nearest]]} {
-                set nearest $sibling
-            }
-        }
-        if {$nearest ne $driver} {
-            set target [$nearest getNet]
-            $load disconnect
-            $load connect $target
-            dict set touched [$target getName] 1
-            action "trunk slew: [timing_pin_name $load] moved from $net_name to [$target getName]"
-            incr moved
-        }
-    }
-    dict set touched $net_name 1
-    if {$moved == 0} {
-        action "slew left: trunk net $net_name, no load nearer another inverter of its level"
-        continue
-    }
-    # The moved loads' old wires go with the net's whole route
-    foreach name [list $net_name {*}[lmap sibling $siblings {[$sibling getNet] getName}]] {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-dict for {net_name pin_names} $slow_pins {
-    set db_net [$block findNet $net_name]
-    set driver [driver_of $db_net]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-        action "slew left: $net_name has no cell driver"
-        continue
-    }
-    lassign [centre_of $driver] dx dy
-    set sx 0.0
-    set sy 0.0
-    foreach pin_name $pin_names {
-        lassign [centre_of [[$block findInst [regsub -all {([][])} [file dirname $pin_name] {\\\1}]] \
-            findITerm [file tail $pin_name]]] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-    }
-    set n [llength $pin_names]
-    set location [repeater_place $dx $dy [expr {$sx / $n}] [expr {$sy / $n}]]
-    # Antenna diodes beside these loads go with them, so that the driver's wire no longer runs to them
-    set load_pins $pin_names
-    set diodes 0
-    foreach iterm [$db_net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
-            continue
-        }
-        set place [centre_of $iterm]
-        foreach pin_name $pin_names {
-            set pin_place [centre_of [[$block findInst [regsub -all {([][])} [file dirname $pin_name] {\\\1}]] \
-                findITerm [file tail $pin_name]]]
-            if {[distance $place $pin_place] < 25.0} {
-                lappend load_pins [timing_pin_name $iterm]
-                incr diodes
-                break
-            }
-        }
-    }
-    set name final_eco_buffer_$counter
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [string map {\\ {}} $net_name]] \
-        -load_pins [get_pins $load_pins] -location [lrange $location 0 1] -buffer_name $name \
-        -net_name final_eco_net_$counter
-    incr counter
-    action "slew: buf_8 $name [lindex $location 2] from [timing_pin_name $driver] to $pin_names, with $diodes diodes"
-}
-
-# Capacitance over the limit at ss on a driver pin: a buf_8 beside the pin takes every load of the net, diodes too, so
-# that the long wire hangs on the buffer. In run r16 six SRAM data outputs (limit 27.56 fF) drove 34 to 131 fF of wire
-# to their registers, and the stage's slew pass, which buffers at the halfway point only where a load's slew is over the
-# aim, left all six. Where the net is a clock net or the pin is not a driver, the miss is written down and left.
-set capacitance_report ${split_report}_capacitance_slow.txt
-report_check_types -max_capacitance -violators -scenes slow > $capacitance_report
-set channel [open $capacitance_report]
-set capacitance_lines [split [read $channel] \n]
-close $channel
-set capacitance_pins {}
-foreach line $capacitance_lines {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] && [lsearch -exact $capacitance_pins $pin_name] < 0} {
-        lappend capacitance_pins $pin_name
-    }
-}
-foreach pin_name $capacitance_pins {
-    set db_net [db_net_of $pin_name]
-    set driver [expr {$db_net eq "NULL" ? "NULL" : [driver_of $db_net]}]
-    if {$driver eq "NULL" || [timing_pin_name $driver] ne $pin_name || [$db_net getSigType] ne "SIGNAL"} {
-        action "capacitance left: $pin_name"
-        continue
-    }
-    set load_pins {}
-    foreach iterm [$db_net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend load_pins [timing_pin_name $iterm]
-        }
-    }
-    set name final_eco_buffer_$counter
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [string map {\\ {}} [$db_net getName]]] \
-        -load_pins [get_pins $load_pins] -location [centre_of $driver] -buffer_name $name \
-        -net_name final_eco_net_$counter
-    incr counter
-    dict set touched [$db_net getName] 1
-    action "capacitance: buf_8 $name beside $pin_name on [$db_net getName], [llength $load_pins] loads"
-}
 report_stage fixed
 
 # The core clock's delay chains again, on the timing step's extraction, after this stage's clock splits
 # (flow/clock_balance_routed.tcl)
-source flow/clock_balance_routed.tcl
-report_stage balanced
+if {!$antenna_only} {
+    source flow/clock_balance_routed.tcl
+    report_stage balanced
+}
 
 # Timing repair as in the timing step
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
@@ -631,7 +369,7 @@ global_route -end_incremental -allow_congestion
 
 # Route with met5 kept for the trunks (flow/detail_route.tcl)
 set_routing_layers -signal met1-met5 -clock met4-met5
-set drc_report $build/reports/5_6_final_eco_drc.rpt
+set drc_report $build/reports/${tag}_drc.rpt
 for {set try 0} {1} {incr try} {
     file delete -force $drc_report
     utl::teeStringBegin
@@ -662,4 +400,4 @@ while {$round < $rounds && [check_antennas]} {
     write_db $build/$output
 }
 puts "final_eco: $round antenna rounds completed"
-check_antennas -report_file $build/reports/5_6_final_eco_antennas.rpt
+check_antennas -report_file $build/reports/${tag}_antennas.rpt

@@ -174,7 +174,7 @@ final-eco: $(FLOW_BUILD)/5_6_final_eco.odb
 $(FLOW_BUILD)/5_6_final_eco.odb: $(FLOW_BUILD)/5_5_timing.odb flow/final_eco.tcl flow/closure_extract.tcl flow/padding.tcl \
                                  flow/clock_balance_routed.tcl flow/clock_groups.tcl \
                                  flow/split_nets.tcl flow/antenna_rounds.tcl flow/met5_keepout.tcl flow/met5_cleanup.tcl \
-                                 $(STAGE_DEPS)
+                                 flow/final_eco_fixes.tcl $(STAGE_DEPS)
 	pids=; for rules in max nom min; do \
 	    CLOSURE_INPUT=5_5_timing.odb CLOSURE_RULES=$$rules openroad -no_splash -no_init -exit -threads 4 \
 	        flow/closure_extract.tcl > $(LOG)/5_6_extract_$$rules.log 2>&1 & pids="$$pids $$!"; \
@@ -185,6 +185,22 @@ $(FLOW_BUILD)/5_6_final_eco.odb: $(FLOW_BUILD)/5_5_timing.odb flow/final_eco.tcl
 	    CLEAN_INPUT=5_6_final_eco.odb CLEAN_OUTPUT=5_6_final_eco.odb CLEAN_TAG=5_6_met5_cleanup_$$pass \
 	        $(OPENROAD) flow/met5_cleanup.tcl 2>&1 | tee $(LOG)/5_6_met5_cleanup_$$pass.log || exit 1; \
 	    if grep -q "^met5_cleanup: no signal shapes on met5" $(LOG)/5_6_met5_cleanup_$$pass.log; then break; fi; \
+	done
+	# Antenna pass: the clean-up's routes leave a few nets over the antenna rule (r16f: 4 by check_antennas at the
+	# end of the stage, 5 in its sign-off after the clean-up). The stage runs again on its own result with only its
+	# antenna fixes (ECO_ANTENNA_ONLY, see flow/final_eco.tcl), and the clean-up follows; with no net over the rule
+	# the database stays as it is.
+	pids=; for rules in max nom min; do \
+	    CLOSURE_INPUT=5_6_final_eco.odb CLOSURE_RULES=$$rules openroad -no_splash -no_init -exit -threads 4 \
+	        flow/closure_extract.tcl > $(LOG)/5_6_antenna_extract_$$rules.log 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
+	for rules in max nom min; do grep -q "^closure: extracted" $(LOG)/5_6_antenna_extract_$$rules.log; done
+	ECO_ANTENNA_ONLY=1 ECO_INPUT=5_6_final_eco.odb ECO_OUTPUT=5_6_final_eco.odb \
+	    $(OPENROAD) flow/final_eco.tcl 2>&1 | tee $(LOG)/5_6_antenna_eco.log
+	grep -q "^final_eco: antenna pass: no net over" $(LOG)/5_6_antenna_eco.log || for pass in 1 2 3; do \
+	    CLEAN_INPUT=5_6_final_eco.odb CLEAN_OUTPUT=5_6_final_eco.odb CLEAN_TAG=5_6_antenna_cleanup_$$pass \
+	        $(OPENROAD) flow/met5_cleanup.tcl 2>&1 | tee $(LOG)/5_6_antenna_cleanup_$$pass.log || exit 1; \
+	    if grep -q "^met5_cleanup: no signal shapes on met5" $(LOG)/5_6_antenna_cleanup_$$pass.log; then break; fi; \
 	done
 
 # Fill and final views
