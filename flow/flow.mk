@@ -182,9 +182,11 @@ $(FLOW_BUILD)/5_6_final_eco.odb: $(FLOW_BUILD)/5_5_timing.odb flow/final_eco.tcl
 	for rules in max nom min; do grep -q "^closure: extracted" $(LOG)/5_6_extract_$$rules.log; done
 	ECO_INPUT=5_5_timing.odb ECO_OUTPUT=5_6_final_eco.odb $(OPENROAD) flow/final_eco.tcl 2>&1 | tee $(LOG)/5_6_final_eco.log
 	for pass in 1 2 3; do \
-	    CLEAN_INPUT=5_6_final_eco.odb CLEAN_OUTPUT=5_6_final_eco.odb CLEAN_TAG=5_6_met5_cleanup_$$pass \
+	    report=$(FLOW_BUILD)/reports/5_6_final_eco_drc.rpt; test $$pass -eq 1 || report=$(FLOW_BUILD)/reports/5_6_met5_cleanup_$$((pass - 1))_drc.rpt; \
+	    CLEAN_INPUT=5_6_final_eco.odb CLEAN_OUTPUT=5_6_final_eco.odb CLEAN_TAG=5_6_met5_cleanup_$$pass CLEAN_DRC_REPORT=$$report \
 	        $(OPENROAD) flow/met5_cleanup.tcl 2>&1 | tee $(LOG)/5_6_met5_cleanup_$$pass.log || exit 1; \
-	    if grep -q "^met5_cleanup: no signal shapes on met5" $(LOG)/5_6_met5_cleanup_$$pass.log; then break; fi; \
+	    if grep -qE "^met5_cleanup: (no signal shapes on met5|.* 0 left on met5, 0 route violations)" \
+	        $(LOG)/5_6_met5_cleanup_$$pass.log; then break; fi; \
 	done
 	# Antenna pass: the clean-up's routes leave a few nets over the antenna rule (r16f: 4 by check_antennas at the
 	# end of the stage, 5 in its sign-off after the clean-up). The stage runs again on its own result with only its
@@ -198,9 +200,11 @@ $(FLOW_BUILD)/5_6_final_eco.odb: $(FLOW_BUILD)/5_5_timing.odb flow/final_eco.tcl
 	ECO_ANTENNA_ONLY=1 ECO_INPUT=5_6_final_eco.odb ECO_OUTPUT=5_6_final_eco.odb \
 	    $(OPENROAD) flow/final_eco.tcl 2>&1 | tee $(LOG)/5_6_antenna_eco.log
 	grep -q "^final_eco: antenna pass: no net over" $(LOG)/5_6_antenna_eco.log || for pass in 1 2 3; do \
-	    CLEAN_INPUT=5_6_final_eco.odb CLEAN_OUTPUT=5_6_final_eco.odb CLEAN_TAG=5_6_antenna_cleanup_$$pass \
+	    report=$(FLOW_BUILD)/reports/5_6_antenna_eco_drc.rpt; test $$pass -eq 1 || report=$(FLOW_BUILD)/reports/5_6_antenna_cleanup_$$((pass - 1))_drc.rpt; \
+	    CLEAN_INPUT=5_6_final_eco.odb CLEAN_OUTPUT=5_6_final_eco.odb CLEAN_TAG=5_6_antenna_cleanup_$$pass CLEAN_DRC_REPORT=$$report \
 	        $(OPENROAD) flow/met5_cleanup.tcl 2>&1 | tee $(LOG)/5_6_antenna_cleanup_$$pass.log || exit 1; \
-	    if grep -q "^met5_cleanup: no signal shapes on met5" $(LOG)/5_6_antenna_cleanup_$$pass.log; then break; fi; \
+	    if grep -qE "^met5_cleanup: (no signal shapes on met5|.* 0 left on met5, 0 route violations)" \
+	        $(LOG)/5_6_antenna_cleanup_$$pass.log; then break; fi; \
 	done
 
 # Fill and final views

@@ -5,7 +5,11 @@
 # called once in this process, routes them. In r16 the reroutes that detailed_route_off_met5 runs after a first route
 # in the same process left the same nets on met5 three times over (98 shapes on 15 nets in the closure stage, 165 on
 # 25 in the timing ECO stage), while on trial t1's routed database one such route as the first of its process took
-# 108 shapes on 15 nets to 0. The Makefile runs this step until no shape is left, at most three times.
+# 108 shapes on 15 nets to 0. The Makefile runs this step until no shape and no route violation is left, at most three
+# times. CLEAN_DRC_REPORT, if given, names the router's report of the input (the previous pass's): the nets in its
+# violations lose their wires too and are routed again. r16g's first clean-up ended its 25 passes at 36 shorts and
+# spacing violations among a dozen nets of the reference generator (x 395 to 423 um, y 800 to 820 um), the same
+# violations from its 21st pass on.
 
 set stage_input $::env(CLEAN_INPUT)
 set output $::env(CLEAN_OUTPUT)
@@ -14,17 +18,48 @@ source flow/load.tcl
 source flow/met5_keepout.tcl
 file mkdir $build/reports
 
+set block [ord::get_db_block]
+set violation_nets {}
+if {[info exists ::env(CLEAN_DRC_REPORT)] && $::env(CLEAN_DRC_REPORT) ne ""} {
+    if {![file exists $::env(CLEAN_DRC_REPORT)]} {
+        error "met5_cleanup: no route report $::env(CLEAN_DRC_REPORT)"
+    }
+    set channel [open $::env(CLEAN_DRC_REPORT)]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {![regexp {^net:(.+)$} $source -> name]} {
+                continue
+            }
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "met5_cleanup: the route report names $name, which the database lacks"
+            }
+            if {[$net getSigType] ni {POWER GROUND} && [lsearch -exact $violation_nets [$net getName]] < 0} {
+                lappend violation_nets [$net getName]
+            }
+        }
+    }
+    close $channel
+    puts "met5_cleanup: [llength $violation_nets] nets in the violations of $::env(CLEAN_DRC_REPORT)"
+}
 set nets [met5_signal_shapes]
-if {[llength $nets] == 0} {
+if {[llength $nets] == 0 && [llength $violation_nets] == 0} {
     puts "met5_cleanup: no signal shapes on met5"
     write_db $build/$output
     exit
 }
 met5_signal_guides_down
 met5_keepout_add
-met5_local_keepout $nets
-set block [ord::get_db_block]
-foreach name $nets {
+if {[llength $nets] > 0} {
+    met5_local_keepout $nets
+}
+foreach name [lsort -unique [concat $nets $violation_nets]] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -42,4 +77,8 @@ if {$failed} {
 }
 set left [met5_signal_shapes]
 write_db $build/$output
-puts "met5_cleanup: [llength $nets] nets rerouted, [llength $left] left on met5"
+set channel [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+puts "met5_cleanup: [llength $nets] nets on met5 and [llength $violation_nets] in violations rerouted,\
+    [llength $left] left on met5, $violations route violations"
