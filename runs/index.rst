@@ -801,3 +801,13 @@ something.
      - 0 route violations after the met5 clean-up; 7,923 trunk segments off met4 and met5
      -
      - :doc:`r16_a321_layout`
+   * - r16g the final ECO stage of 440f110 (trunk branches, buffers beside SRAM outputs over their capacitance) on r16's timing ECO database, one antenna round, the met5 clean-up of 252a93a; sign-off at 84a9ce7
+     - 440f110 to 84a9ce7
+     - SIGNOFF FAIL, 21 passed; electrical and clocks clean (failed only on stale pending rows); antenna 4 nets; routing, DRC and LVS fail on the clean-up's 36 route violations at one reference generator spot; clock report 3.225 to 3.919 ns, skew 0.695 ns; 0 signal shapes on met5
+     - -0.012 (sign-off, 1 endpoint)
+     - -0.012
+     - +0.036 at ff (sign-off)
+     - as r16
+     - 36 route violations after the met5 clean-up; 7,893 trunk segments off met4 and met5
+     -
+     - :doc:`r16_a321_layout`

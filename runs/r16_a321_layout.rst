@@ -1,5 +1,5 @@
 Run r16 and trial t1: the A/321 RTL, the met5 keep-out and SRAM inputs at 0.2 ns
-===============================================================================
+================================================================================
 
 Run r16 is ``make signoff`` in a fresh clone of commit e44ef2d with an empty
 build folder, the first layout of the A/321 decoding, crossing, abort and
@@ -397,3 +397,94 @@ IR drop and power pass. The project's checks on the final database:
   shapes and 2,264 trunk nets.
 * ``scripts/sram_pin_slew.tcl``: 0 of 586 over 0.2 ns, worst 0.152 ns.
 * ``scripts/scan_shift_sim.py`` and ``scripts/reset_xsim.sh`` pass.
+
+Run r16g: trunk branches and SRAM output buffers
+------------------------------------------------
+
+r16g is a new clone of 440f110 with r16's databases up to the timing ECO
+stage's, copied from r16f and touched in stage order. It ran the final
+ECO stage of 440f110 (8 threads, ``ECO_ROUNDS=1``, 00:23 to 01:47 UTC)
+from the same timing ECO database as r16f; a first start of 10406b1 was
+stopped before its route to add the capacitance step. Against r16f the
+stage now has two more steps:
+
+* Trunk branches (10406b1): 9 ``clkbuf_16`` branch buffers on the spine,
+  4 under the west root inverter (10, 11, 11 and 11 column buffers) and 5
+  under the east one (9 and four of 10).
+* Capacitance (440f110): a ``buf_8`` beside each of the 6 SRAM data
+  outputs over 27.56 fF on the stage's estimate (``u_w1`` ``dout1[12]``,
+  ``u_p1`` ``dout0[3]``, ``u_w0`` ``dout1[0]``, ``dout1[2]``,
+  ``dout1[23]`` and ``u_w1`` ``dout1[0]``), each net with one or two
+  register loads.
+
+The stage's other steps did as in r16f: 47 antenna buffers, 29 clock
+splits and 2 slew repeaters. With the branches the sinks read 2.804 to
+3.461 ns on the stage's estimate; the delay chains were balanced again
+(176 delay buffers removed, 155 added, predicted 3.002 to 3.401 ns, skew
+0.399 ns) and the repair ended at setup +0.095 ns and hold +0.082 ns on
+the estimate, with 0 slew and 0 capacitance misses; 291 new, resized or
+moved cells. The route reached 0 violations in 17 passes; the antenna
+round's route ended its 25 passes at 3 violations, with 3 nets over the
+antenna rule.
+
+The routed trunk (a one-off odb script over the first route's wires):
+the west root net holds 933 um of met3 and 522 um of met5, the east root
+net 1,427 um of met5 and under 60 um below met4, and the branch nets 107
+to 397 um of met5 each with 20 to 154 um of met1, against r16's 351 um of
+met1 on the east root net alone.
+
+The clean-up (with 252a93a's trunk finding: 2,247 trunk nets, 34 signal
+nets with 201 shapes on met5) ended its 25 passes at 36 route violations
+(4,405 at the first pass, 36 from the 21st on): shorts and spacings on met1
+and met2 among a dozen reference generator nets at x 395 to 423 um, y 800
+to 820 um, at the pins of cells such as an ``o21ai_0``, with placement
+legal there (``check_placement``) and no new cell of the stage but three
+diodes and one clock split buffer within 30 um. Commit 84a9ce7 lets the
+clean-up route again the nets of the last route's violations; such a pass
+on the 17 nets of the 36 stood at 177 violations from its sixth pass and
+was stopped. A second try of the clean-up loop from the stage's own
+database at 4 threads ended its first pass at 38 violations.
+
+``make signoff`` ran on the first clean-up's database (36 route
+violations) in a copy of the clone at 84a9ce7 (10 threads, 11 jobs, 03:29
+to 05:07 UTC; ``runs/r16g_signoff_excerpt.txt``)::
+
+  SIGNOFF FAIL bootstrap_detector (not signed off): 21 passed; failed: routing, drc, lvs, slack, clocks, electrical; open: antenna; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+* Electrical: no slew and no capacitance miss at any corner. The sign-off
+  fails the group only because the pending rows for the trunk slew and the
+  SRAM output capacitance no longer match a miss ("remove the row"); they
+  are removed in the commit of this record. The branches took the 92
+  column inputs and both root outputs under 0.75 ns at ss, and the
+  buffers beside the pins took the 6 SRAM outputs under 27.56 fF.
+* Clocks: no clock pin over 150 ps at tt and port skew within its limits
+  (core 0.160 ns about a mean of 3.254 ns, fabric 0.216 ns about 1.984
+  ns at ss); it fails only on its stale pending row in the same way.
+* Antenna: 4 nets (open in its pending row), e.g. ``u_reference/_05985_``
+  on met2 at 496.30 against 400.
+* Routing, DRC and LVS: the clean-up's 36 violations, read as 27 rule
+  violations and 10 shorts, 8 spacing markers (m1.2, m2.2) and 5 LVS
+  shorts, all at the reference generator spot above.
+* Slack: setup -0.012 ns at ss in ``func`` on 1 of 22,393 endpoints
+  (``u_transform/u_butterfly/factor_im[1]`` to ``im_cosine_high[24]``);
+  hold +0.036 ns at ff. Shift mode passes.
+* IR drop 0.699% on VPWR and 0.695% on VGND, power 168.3 mW at tt
+  (estimate); gate-level runs (24 of 24), crossings, rtl check pass.
+
+The project's checks on the final database:
+
+* ``scripts/clock_report.tcl``: core clock 3.225 to 3.919 ns, skew 0.695
+  ns (``runs/r16g_clock_report.txt``): the latest sink is again
+  ``u_reference/pn_table[244]`` below the stage's clock split under a gate
+  clone, as in r16f.
+* ``scripts/check_rules.py``: 0 signal shapes on met5; clock trunks 7,893
+  segments off met4 and met5 on 2,247 trunk nets; padding and reserved
+  tracks pass (``runs/r16g_compliance.txt``).
+* ``scripts/sram_pin_slew.tcl``: 0 of 586 over 0.2 ns, worst 0.152 ns
+  (``runs/r16g_sram_pin_slew.txt``).
+
+What is left for the next run of the stage: a route of the reference
+generator spot that converges (the clean-up loop of 84a9ce7 has not
+cleared it), the antenna pass of 96271de, which has not run, the setup
+miss of 12 ps, and the clock split below a gate clone that sets the
+latest sink.

@@ -1,15 +1,15 @@
 name,figure,value
 bootstrap_detector,bench_decision_latency_cycles,37819
-bootstrap_detector,cell_area_um2,1.21951e+06
+bootstrap_detector,cell_area_um2,1.22219e+06
 bootstrap_detector,core_area_um2,7.61248e+06
 bootstrap_detector,die_area_um2,7.73206e+06
 bootstrap_detector,excepted_endpoints,2626
 bootstrap_detector,exceptions,16
-bootstrap_detector,hold_slack_ns,0.077198
+bootstrap_detector,hold_slack_ns,0.036473
 bootstrap_detector,max_delays_ns,62.52
 bootstrap_detector,period_ns,12.52
-bootstrap_detector,power_mw,167.297
-bootstrap_detector,setup_slack_ns,0.028622
+bootstrap_detector,power_mw,168.258
+bootstrap_detector,setup_slack_ns,-0.012212
 bootstrap_detector,synth_cells,119907
 bootstrap_detector,timed_endpoints,47094
-bootstrap_detector,wire_length_um,7.53913e+06
+bootstrap_detector,wire_length_um,7.54258e+06
