@@ -48,6 +48,81 @@ if {[info exists ::env(CLEAN_DRC_REPORT)] && $::env(CLEAN_DRC_REPORT) ne ""} {
     close $channel
     puts "met5_cleanup: [llength $violation_nets] nets in the violations of $::env(CLEAN_DRC_REPORT)"
 }
+
+# Spreading (CLEAN_SPREAD_UM, off by default): the cells within that distance of the report's violation markers get
+# two sites of padding on each side and are legalized again with every other cell locked, inside an incremental
+# global route, and their nets are routed again with the violations' nets. A route that stays stuck at the same spot
+# pass after pass (r16g, above) lacks room at the cells' pins, which no reroute of the same nets gives.
+set spread_um [expr {[info exists ::env(CLEAN_SPREAD_UM)] ? $::env(CLEAN_SPREAD_UM) : 0}]
+if {$spread_um > 0 && [info exists ::env(CLEAN_DRC_REPORT)] && $::env(CLEAN_DRC_REPORT) ne ""} {
+    set dbu [$block getDbUnitsPerMicron]
+    set grow [expr {round($spread_um * $dbu)}]
+    set markers {}
+    set channel [open $::env(CLEAN_DRC_REPORT)]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+            lappend markers [list [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+                [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
+        }
+    }
+    close $channel
+    set targets {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach marker $markers {
+            lassign $marker x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                lappend targets $inst
+                break
+            }
+        }
+    }
+    puts "met5_cleanup: [llength $markers] violation markers, [llength $targets] cells within $spread_um um"
+    if {[llength $targets] > 0} {
+        set ::rule_padding_only 1
+        source flow/padding.tcl
+        set_global_routing_layer_adjustment met1 0.45
+        set_global_routing_layer_adjustment met2 0.35
+        set_global_routing_layer_adjustment met3 0.1
+        set_global_routing_layer_adjustment met4 0.1
+        set_routing_layers -signal met1-met4 -clock met4-met5
+        global_route -start_incremental -allow_congestion
+        set places [dict create]
+        foreach inst $targets {
+            dict set places [$inst getName] [$inst getLocation]
+        }
+        set_placement_padding -instances [get_cells [lmap inst $targets {string map {\\ {}} [$inst getName]}]] \
+            -left 2 -right 2
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $places [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set moved 0
+        foreach inst $targets {
+            if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
+                incr moved
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $violation_nets [$net getName]] < 0} {
+                    lappend violation_nets [$net getName]
+                }
+            }
+        }
+        global_route -end_incremental -allow_congestion
+        puts "met5_cleanup: $moved of [llength $targets] cells moved; [llength $violation_nets] nets to route again"
+    }
+}
 set nets [met5_signal_shapes]
 if {[llength $nets] == 0 && [llength $violation_nets] == 0} {
     puts "met5_cleanup: no signal shapes on met5"
