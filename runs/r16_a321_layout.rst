@@ -442,8 +442,16 @@ legal there (``check_placement``) and no new cell of the stage but three
 diodes and one clock split buffer within 30 um. Commit 84a9ce7 lets the
 clean-up route again the nets of the last route's violations; such a pass
 on the 17 nets of the 36 stood at 177 violations from its sixth pass and
-was stopped. A second try of the clean-up loop from the stage's own
-database at 4 threads ended its first pass at 38 violations.
+was stopped. A second try of the clean-up loop of 84a9ce7 from the
+stage's own database, at 4 threads (03:31 to 06:19 UTC), ended its first
+pass at 38 violations, its second (the nets of those 38) at 4 with one
+net back on met5, and its third (those nets) at **0 route violations and
+0 signal shapes on met5**. That database was not signed off; the
+sign-off below is of the first clean-up's. A trial of the clean-up's
+spreading (7592759, ``CLEAN_SPREAD_UM=3``: 18 of 29 cells within 3 um of
+the 36 markers moved, 74 nets routed again, 8 threads) on the first
+clean-up's database ended its 25 passes at 12 violations at the same spot
+and 4 nets on met5, so the spreading stays off.
 
 ``make signoff`` ran on the first clean-up's database (36 route
 violations) in a copy of the clone at 84a9ce7 (10 threads, 11 jobs, 03:29
@@ -483,8 +491,7 @@ The project's checks on the final database:
 * ``scripts/sram_pin_slew.tcl``: 0 of 586 over 0.2 ns, worst 0.152 ns
   (``runs/r16g_sram_pin_slew.txt``).
 
-What is left for the next run of the stage: a route of the reference
-generator spot that converges (the clean-up loop of 84a9ce7 has not
-cleared it), the antenna pass of 96271de, which has not run, the setup
-miss of 12 ps, and the clock split below a gate clone that sets the
+What is left: the sign-off of the clean-routed database of the second
+try (the antenna pass of 96271de runs on it in a copy of the clone), the
+setup miss of 12 ps, and the clock split below a gate clone that sets the
 latest sink.
