@@ -491,7 +491,15 @@ The project's checks on the final database:
 * ``scripts/sram_pin_slew.tcl``: 0 of 586 over 0.2 ns, worst 0.152 ns
   (``runs/r16g_sram_pin_slew.txt``).
 
-What is left: the sign-off of the clean-routed database of the second
-try (the antenna pass of 96271de runs on it in a copy of the clone), the
-setup miss of 12 ps, and the clock split below a gate clone that sets the
-latest sink.
+The antenna pass of 96271de then ran on that clean database by hand, in a
+copy of the clone (r16h, at 7592759, 12 threads, from 06:27 UTC, with the
+commands of the recipe): on the kit's extraction it began at 3 nets over
+the antenna rule and setup -0.013 ns, put a ``buf_8`` beside 10 gates of
+those nets and repaired to setup +0.104 ns and hold +0.080 ns on its
+estimate (14 new, resized or moved cells); its route reached 0 violations
+in 7 passes, its antenna round's in 8, and 1 net stayed over the rule by
+``check_antennas``. Its clean-up (2 nets with 14 shapes on met5) was
+running at this record's commit, and nothing of r16h has been signed off.
+
+What is left: the sign-off of r16h's database, and the clock split below
+a gate clone that sets the latest sink.
