@@ -498,8 +498,10 @@ the antenna rule and setup -0.013 ns, put a ``buf_8`` beside 10 gates of
 those nets and repaired to setup +0.104 ns and hold +0.080 ns on its
 estimate (14 new, resized or moved cells); its route reached 0 violations
 in 7 passes, its antenna round's in 8, and 1 net stayed over the rule by
-``check_antennas``. Its clean-up (2 nets with 14 shapes on met5) was
-running at this record's commit, and nothing of r16h has been signed off.
+``check_antennas``. Its clean-up took the 2 nets with 14 shapes on met5
+off it in one pass, ending at **0 route violations and 0 signal shapes on
+met5** (07:11 UTC); ``check_antennas`` on that database still finds 1 net.
+Nothing of r16h has been signed off.
 
 What is left: the sign-off of r16h's database, and the clock split below
 a gate clone that sets the latest sink.
