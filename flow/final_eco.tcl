@@ -30,7 +30,8 @@
 #   slew at ss on a trunk net: its loads that sit nearer another inverter driven from the same net move to that
 #      inverter's output (trial f17 left the east root's 8 pins at 0.76 to 0.77 ns, see trunk_nets below).
 #   capacitance at ss over a driver pin's limit (run r16: six SRAM data outputs at 34 to 131 fF against 27.56): a
-#      buf_8 beside the pin for all of the net's loads.
+#      buf_8 beside the pin for all of the net's loads; the same for every SRAM data output above 80% of its limit at
+#      any corner, since sign-off's extraction reads these nets higher than the kit's (see sram_outputs_near_limit).
 #   slew at ss on the core clock trunk's two root nets (run r16, 43 and 49 column buffers each): a level of branch
 #      buffers between each root inverter and its column buffers (see Branches below).
 # Then hold is repaired with buffers (at a margin of 0.08 ns) and setup by sizing only, the changed cells are legalized
@@ -38,9 +39,10 @@
 
 set stage_input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
-# ECO_ANTENNA_ONLY=1 makes an antenna pass of the stage on its own result: only the antenna fixes, then the repair,
-# the legalization and the route. The met5 clean-up's routes after the stage's antenna rounds leave a few nets over the
-# rule (r16f: the stage ended at 4 nets by check_antennas, its sign-off found 5 after the clean-up).
+# ECO_ANTENNA_ONLY=1 makes an antenna pass of the stage on its own result: only the antenna fixes and the buffers at
+# SRAM outputs near their capacitance limit, then the repair, the legalization and the route. The met5 clean-up's
+# routes after the stage's antenna rounds leave a few nets over the rule (r16f: the stage ended at 4 nets by
+# check_antennas, its sign-off found 5 after the clean-up).
 set antenna_only [expr {[info exists ::env(ECO_ANTENNA_ONLY)] && $::env(ECO_ANTENNA_ONLY)}]
 set tag [expr {$antenna_only ? "5_6_antenna_eco" : "5_6_final_eco"}]
 set stage_sdc flow/sdc/bootstrap_detector_func.sdc
@@ -193,6 +195,73 @@ proc driver_of_inst {inst} {
     return NULL
 }
 
+# A buf_8 beside a driver pin for all of its net's loads, diodes too, so that the net's wire hangs on the buffer
+proc buffer_at_driver {driver db_net why} {
+    set load_pins {}
+    foreach iterm [$db_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend load_pins [timing_pin_name $iterm]
+        }
+    }
+    set name final_eco_buffer_$::counter
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [string map {\\ {}} [$db_net getName]]] \
+        -load_pins [get_pins $load_pins] -location [centre_of $driver] -buffer_name $name \
+        -net_name final_eco_net_$::counter
+    incr ::counter
+    dict set ::touched [$db_net getName] 1
+    action "$why: buf_8 $name beside [timing_pin_name $driver] on [$db_net getName], [llength $load_pins] loads"
+}
+
+# SRAM data outputs near their capacitance limit
+# Each SRAM data output may drive 27.56 fF (max_capacitance of the dout buses in both SRAM Liberty views). Sign-off's
+# extraction reads these nets higher than the kit's extraction that this stage reads, and the routes after this stage's
+# fixes (its own, the met5 clean-up's) can lengthen them, so every SRAM output whose net reads more than
+# sram_output_share of the limit at any corner gets a buf_8 beside its pin (buffer_at_driver). Nets that this stage has
+# changed already are left out. Returns a list of {driver iterm, net, capacitance in pF}.
+set sram_output_limit 0.02756
+set sram_output_share 0.8
+proc sram_outputs_near_limit {} {
+    set near {}
+    set scratch ${::split_report}_sram_output_net.txt
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set db_net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" ||
+                [dict exists $::touched [$db_net getName]]} {
+                continue
+            }
+            set net [get_nets -quiet [string map {\\ {}} [$db_net getName]]]
+            if {$net eq ""} {
+                error "final_eco: no timing net for [$db_net getName]"
+            }
+            report_net -digits 5 [get_full_name $net] > $scratch
+            set channel [open $scratch]
+            set text [read $channel]
+            close $channel
+            if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+                error "final_eco: no capacitance in the report of [get_full_name $net]"
+            }
+            set capacitance [expr {$high eq "" ? $low : $high}]
+            if {$capacitance > $::sram_output_share * $::sram_output_limit} {
+                lappend near [list $iterm $db_net $capacitance]
+            }
+        }
+    }
+    return $near
+}
+proc buffer_sram_outputs {near} {
+    foreach entry $near {
+        lassign $entry driver db_net capacitance
+        if {[dict exists $::touched [$db_net getName]]} {
+            continue
+        }
+        buffer_at_driver $driver $db_net [format "SRAM output at %.2f fF" [expr {$capacitance * 1000.0}]]
+    }
+}
+
 # A repeater's place (um) and how it was chosen: halfway between the driver and its loads' centre, or, where that point
 # falls on a macro, halfway along the shorter way round the macro. In trial f17 the halfway point on the net of
 # u_w3/u_macro/din0[30] (a pin on the SRAM's far edge, 420 um from its driver) fell on the SRAM; the legalizer put the
@@ -287,7 +356,14 @@ foreach line $antenna_lines {
         lappend violations [list $net_name $pin_name]
     }
 }
-if {$antenna_only && [llength $violations] == 0} {
+# The antenna pass also buffers the SRAM outputs that the clean-up's routes took near their limit
+set sram_near {}
+if {$antenna_only} {
+    set sram_near [sram_outputs_near_limit]
+    puts "final_eco: antenna pass: [llength $sram_near] SRAM outputs over\
+        [format %.1f [expr {$sram_output_share * $sram_output_limit * 1000.0}]] fF"
+}
+if {$antenna_only && [llength $violations] == 0 && [llength $sram_near] == 0} {
     puts "final_eco: antenna pass: no net over the antenna rule, the database is written unchanged"
     write_db $build/$output
     exit
@@ -312,9 +388,12 @@ foreach violation $violations {
     }
 }
 
-# The clock-pin, trunk, slew and capacitance fixes (flow/final_eco_fixes.tcl); an antenna pass skips them
+# The clock-pin, trunk, slew and capacitance fixes (flow/final_eco_fixes.tcl); an antenna pass takes only the SRAM
+# outputs near their limit
 if {!$antenna_only} {
     source flow/final_eco_fixes.tcl
+} else {
+    buffer_sram_outputs $sram_near
 }
 
 report_stage fixed

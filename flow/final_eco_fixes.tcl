@@ -271,17 +271,10 @@ foreach pin_name $capacitance_pins {
         action "capacitance left: $pin_name"
         continue
     }
-    set load_pins {}
-    foreach iterm [$db_net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend load_pins [timing_pin_name $iterm]
-        }
-    }
-    set name final_eco_buffer_$counter
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [string map {\\ {}} [$db_net getName]]] \
-        -load_pins [get_pins $load_pins] -location [centre_of $driver] -buffer_name $name \
-        -net_name final_eco_net_$counter
-    incr counter
-    dict set touched [$db_net getName] 1
-    action "capacitance: buf_8 $name beside $pin_name on [$db_net getName], [llength $load_pins] loads"
+    buffer_at_driver $driver $db_net capacitance
 }
+
+# SRAM outputs near their limit (sram_outputs_near_limit in flow/final_eco.tcl)
+set sram_near [sram_outputs_near_limit]
+action "[llength $sram_near] SRAM outputs over [format %.1f [expr {$sram_output_share * $sram_output_limit * 1000.0}]] fF"
+buffer_sram_outputs $sram_near

@@ -190,8 +190,9 @@ $(FLOW_BUILD)/5_6_final_eco.odb: $(FLOW_BUILD)/5_5_timing.odb flow/final_eco.tcl
 	done
 	# Antenna pass: the clean-up's routes leave a few nets over the antenna rule (r16f: 4 by check_antennas at the
 	# end of the stage, 5 in its sign-off after the clean-up). The stage runs again on its own result with only its
-	# antenna fixes (ECO_ANTENNA_ONLY, see flow/final_eco.tcl), and the clean-up follows; with no net over the rule
-	# the database stays as it is.
+	# antenna fixes and the buffers at SRAM outputs near their capacitance limit (ECO_ANTENNA_ONLY, see
+	# flow/final_eco.tcl), and the clean-up follows; with no net over the rule and no SRAM output near its limit the
+	# database stays as it is.
 	pids=; for rules in max nom min; do \
 	    CLOSURE_INPUT=5_6_final_eco.odb CLOSURE_RULES=$$rules openroad -no_splash -no_init -exit -threads 4 \
 	        flow/closure_extract.tcl > $(LOG)/5_6_antenna_extract_$$rules.log 2>&1 & pids="$$pids $$!"; \
