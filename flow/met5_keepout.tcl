@@ -215,28 +215,115 @@ proc met5_signal_shapes {} {
     return $nets
 }
 
+# Kit macros' obstructions on met1 to met4, in the block's coordinates
+# A list of {layer xl yl xh yh} boxes. The SRAMs obstruct met1 and met2 over their whole outline, and met3 and met4
+# over most of it (met4 from 115 um to 599 um of the 683 um width of the 2 kbyte macro).
+proc macro_obstruction_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set orient [$inst getOrient]
+        if {$orient ni {R0 MX MY R180}} {
+            error "macro_obstruction_boxes: [$inst getName] has orientation $orient"
+        }
+        set bbox [$inst getBBox]
+        set width [$master getWidth]
+        set height [$master getHeight]
+        foreach box [$master getObstructions] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ni {met1 met2 met3 met4}} {
+                continue
+            }
+            set xl [$box xMin]
+            set yl [$box yMin]
+            set xh [$box xMax]
+            set yh [$box yMax]
+            if {$orient in {MY R180}} {
+                lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
+            }
+            if {$orient in {MX R180}} {
+                lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh
+            }
+            lappend boxes [list [$layer getName] [expr {[$bbox xMin] + $xl}] [expr {[$bbox yMin] + $yl}] \
+                [expr {[$bbox xMin] + $xh}] [expr {[$bbox yMin] + $yh}]]
+        }
+    }
+    return $boxes
+}
+
+# Whether a guide box on a layer runs along a macro obstruction of that layer
+# The obstruction must cover macro_guide_width_um across the guide (a gcell is 6.9 um) and more than
+# macro_guide_length_um along it. A guide in a gcell row or column that straddles a macro's edge overlaps only the
+# narrow obstructions between the edge pins (about 1 um wide), and one that reaches a pin runs a gcell or two inside.
+set macro_guide_width_um 6.0
+set macro_guide_length_um 14.0
+proc guide_over_macro {layer_name xl yl xh yh macro_boxes} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [expr {round($::macro_guide_width_um * $dbu)}]
+    set length [expr {round($::macro_guide_length_um * $dbu)}]
+    foreach box $macro_boxes {
+        lassign $box name bxl byl bxh byh
+        if {$name ne $layer_name} {
+            continue
+        }
+        set dx [expr {min($xh, $bxh) - max($xl, $bxl)}]
+        set dy [expr {min($yh, $byh) - max($yl, $byl)}]
+        if {min($dx, $dy) >= $width && max($dx, $dy) > $length} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Move signal nets' met5 guides to met4
 # The antenna repair's jumpers gave signal nets met5 guides, and the router followed them through the keep-out: in r16's
 # closure stage three reroutes with met5 obstructed round such nets left the same 98 shapes on the same 15 nets. Each
 # met5 guide of a net other than a trunk net becomes a met4 guide of the same box, and the net loses its wires, so that
-# the route goes on met4, where the jumper's segment lay before. Returns the nets.
+# the route goes on met4, where the jumper's segment lay before. Over an SRAM met4 is the macro's own: a net with a
+# guide that runs along a macro obstruction of its layer, met5 guides counted on met4, loses its guides and wires and is
+# routed again by the global router on met1 to met4 (met5_macro_reroute), which goes round the macro. Returns the nets
+# that lost their wires.
 proc met5_signal_guides_down {} {
     set trunks [met5_trunk_nets]
     set block [ord::get_db_block]
     set met4 [[ord::get_db_tech] findLayer met4]
     set met5 [[ord::get_db_tech] findLayer met5]
+    set macro_boxes [macro_obstruction_boxes]
+    set macro_bboxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set bbox [$inst getBBox]
+            lappend macro_bboxes [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        }
+    }
     set nets {}
+    set over_macros {}
     set count 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [dict exists $trunks [$net getName]]} {
             continue
         }
         set moved 0
+        set over 0
         foreach guide [$net getGuides] {
-            if {[$guide getLayer] ne $met5} {
+            set box [$guide getBox]
+            set layer [$guide getLayer]
+            set name [expr {$layer eq $met5 ? "met4" : [$layer getName]}]
+            foreach bbox $macro_bboxes {
+                lassign $bbox bxl byl bxh byh
+                if {[$box xMin] < $bxh && [$box xMax] > $bxl && [$box yMin] < $byh && [$box yMax] > $byl} {
+                    if {[guide_over_macro $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] $macro_boxes]} {
+                        set over 1
+                    }
+                    break
+                }
+            }
+            if {$layer ne $met5} {
                 continue
             }
-            set box [$guide getBox]
             odb::dbGuide_create $net $met4 [$guide getViaLayer] $box [$guide isCongested]
             odb::dbGuide_destroy $guide
             incr moved
@@ -245,9 +332,66 @@ proc met5_signal_guides_down {} {
             incr count $moved
             lappend nets [$net getName]
         }
+        if {$over} {
+            lappend over_macros [$net getName]
+        }
     }
     puts "met5_keepout: $count met5 guides of [llength $nets] signal nets moved to met4"
+    if {[llength $over_macros] > 0} {
+        met5_macro_reroute $over_macros $macro_boxes
+        set nets [lsort -unique [concat $nets $over_macros]]
+    }
     return $nets
+}
+
+# Global route again the nets whose guides run along a macro obstruction
+# A guide along an SRAM's obstructed met1 to met4 gives the detailed router no legal path, and a wire it leaves there
+# runs through the macro's own metal. Each net loses its guides and wires, and the global router, run with met4 as its
+# top layer, routes the nets that have no wires, round the macro; with met5 in its range (the clock nets' met4 to met5)
+# it crosses the macro on met5, which the keep-out then moves to met4. Other nets without wires at that point (an
+# ECO's changed nets, routed by its incremental global route) are marked special meanwhile, which the global router
+# skips, so that they keep their guides. The signal range is met1 to met5 again afterwards, as the detailed router
+# needs (flow/detail_route.tcl).
+proc met5_macro_reroute {net_names macro_boxes} {
+    set block [ord::get_db_block]
+    set met5 [[ord::get_db_tech] findLayer met5]
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+            && [lsearch -exact $net_names [$net getName]] < 0} {
+            $net setSpecial
+            lappend held $net
+        }
+    }
+    foreach name $net_names {
+        set net [$block findNet $name]
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set_routing_layers -signal met1-met4 -clock met3-met4
+    global_route -allow_congestion
+    set_routing_layers -signal met1-met5 -clock met4-met5
+    foreach net $held {
+        $net clearSpecial
+    }
+    set left {}
+    foreach name $net_names {
+        foreach guide [[$block findNet $name] getGuides] {
+            set box [$guide getBox]
+            set layer [$guide getLayer]
+            set layer_name [expr {$layer eq $met5 ? "met4" : [$layer getName]}]
+            if {[guide_over_macro $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax] $macro_boxes]} {
+                lappend left $name
+                break
+            }
+        }
+    }
+    puts "met5_keepout: [llength $net_names] signal nets with guides along macro obstructions routed again by the global\
+        router ([lrange $net_names 0 4]), [llength $left] still along one[expr {[llength $left] ? " ([lrange $left 0 4])" : ""}]"
 }
 
 # Obstruct met5 round nets that reached it
