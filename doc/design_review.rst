@@ -207,7 +207,9 @@ none, and the test or run that covers it. Bench runs are the ``+test=`` runs of
      - moderate
      - Each detailed route obstructs met5 outside the trunks' corridors
        and first moves signal nets' met5 guides to met4
-       (``flow/met5_keepout.tcl``); antenna repair places diodes only; the
+       (``flow/met5_keepout.tcl``), after routing again on met1 to met4 the
+       signal nets with a guide along an SRAM's obstructed layers; antenna
+       repair places diodes only; the
        final ECO stage ends by routing any signal net left on met5 again
        with met5 obstructed round it, in a process of its own
        (``flow/met5_cleanup.tcl``).
