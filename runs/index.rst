@@ -811,3 +811,13 @@ something.
      - 36 route violations after the met5 clean-up; 7,893 trunk segments off met4 and met5
      -
      - :doc:`r16_a321_layout`
+   * - r17 the flow of e9b40da to its timing ECO stage (stopped after one antenna round), then the final ECO stage of a047690 (reroute of nets along macro obstructions, SRAM outputs buffered near their limit) in a fresh clone
+     - e9b40da to a047690
+     - SIGNOFF FAIL, 22 passed; LVS macro items and SRAM output capacitance pass; routing, DRC and LVS clean; failed electrical (1 pin at 0.818 ns slew at ss, the rerouted net's load) and stale pending rows; antenna 2 nets; clock report 3.212 to 4.086 ns, skew 0.874 ns; 9 signal shapes on met5 on 3 nets
+     - +0.075 (sign-off)
+     - 0.000
+     - +0.083 at ff (sign-off)
+     - as r16
+     - 0 route violations after the clean-up; 7,745 trunk segments off met4 and met5
+     -
+     - :doc:`r17_macro_crossing`
