@@ -39,12 +39,21 @@
 
 set stage_input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
-# ECO_ANTENNA_ONLY=1 makes an antenna pass of the stage on its own result: only the antenna fixes and the buffers at
-# SRAM outputs near their capacitance limit, then the repair, the legalization and the route. The met5 clean-up's
-# routes after the stage's antenna rounds leave a few nets over the rule (r16f: the stage ended at 4 nets by
-# check_antennas, its sign-off found 5 after the clean-up).
-set antenna_only [expr {[info exists ::env(ECO_ANTENNA_ONLY)] && $::env(ECO_ANTENNA_ONLY)}]
-set tag [expr {$antenna_only ? "5_6_antenna_eco" : "5_6_final_eco"}]
+# ECO_PASS=N (1 or more) makes leftover pass N of the stage on its own result, which the Makefile runs on the kit's
+# extraction of the stage's last route and of the met5 clean-up after it, until a pass finds nothing to repair;
+# ECO_LAST_PASS is the last pass allowed. A pass checks that extraction (flow/final_check.tcl): slew, capacitance,
+# SRAM outputs near their limit, setup and hold. With no violation (and, in the first pass, no net over the antenna
+# rule either) it writes the database unchanged and says so; in the last pass it stops with an error while a
+# violation is left. Otherwise it repairs: the antenna fixes, a buffer beside each SRAM output near its limit, a
+# repeater for each signal pin over the slew aim at any corner, a buffer beside each driver pin over its capacitance
+# limit, then the hold and setup repair, the legalization and the route, which the clean-up follows. Each route of
+# the stage, of a pass and of the clean-up can route a net again round a macro (flow/met5_keepout.tcl), after the
+# fixes that saw its earlier route: in run r17 the stage's reroute took a split net about 1.6 mm round the C1 SRAM,
+# and its west load read 0.818 ns at ss in sign-off, with nothing after the reroute to check it.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 0}]
+set last_pass [expr {[info exists ::env(ECO_LAST_PASS)] ? $::env(ECO_LAST_PASS) : 4}]
+set leftover_pass [expr {$eco_pass > 0}]
+set tag [expr {$leftover_pass ? "5_6_pass_$eco_pass" : "5_6_final_eco"}]
 set stage_sdc flow/sdc/bootstrap_detector_func.sdc
 set stage_typical 1
 source flow/load.tcl
@@ -56,6 +65,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set split_report $build/reports/$tag
 source flow/split_nets.tcl
+source flow/final_check.tcl
 set ::clock_tree_built 1
 read_sdc $stage_sdc
 set_propagated_clock [all_clocks]
@@ -212,46 +222,7 @@ proc buffer_at_driver {driver db_net why} {
     action "$why: buf_8 $name beside [timing_pin_name $driver] on [$db_net getName], [llength $load_pins] loads"
 }
 
-# SRAM data outputs near their capacitance limit
-# Each SRAM data output may drive 27.56 fF (max_capacitance of the dout buses in both SRAM Liberty views). Sign-off's
-# extraction reads these nets higher than the kit's extraction that this stage reads, and the routes after this stage's
-# fixes (its own, the met5 clean-up's) can lengthen them, so every SRAM output whose net reads more than
-# sram_output_share of the limit at any corner gets a buf_8 beside its pin (buffer_at_driver). Nets that this stage has
-# changed already are left out. Returns a list of {driver iterm, net, capacitance in pF}.
-set sram_output_limit 0.02756
-set sram_output_share 0.8
-proc sram_outputs_near_limit {} {
-    set near {}
-    set scratch ${::split_report}_sram_output_net.txt
-    foreach inst [$::block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set db_net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" ||
-                [dict exists $::touched [$db_net getName]]} {
-                continue
-            }
-            set net [get_nets -quiet [string map {\\ {}} [$db_net getName]]]
-            if {$net eq ""} {
-                error "final_eco: no timing net for [$db_net getName]"
-            }
-            report_net -digits 5 [get_full_name $net] > $scratch
-            set channel [open $scratch]
-            set text [read $channel]
-            close $channel
-            if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
-                error "final_eco: no capacitance in the report of [get_full_name $net]"
-            }
-            set capacitance [expr {$high eq "" ? $low : $high}]
-            if {$capacitance > $::sram_output_share * $::sram_output_limit} {
-                lappend near [list $iterm $db_net $capacitance]
-            }
-        }
-    }
-    return $near
-}
+# SRAM data outputs near their capacitance limit (sram_outputs_near_limit in flow/final_check.tcl): a buf_8 beside each
 proc buffer_sram_outputs {near} {
     foreach entry $near {
         lassign $entry driver db_net capacitance
@@ -260,6 +231,78 @@ proc buffer_sram_outputs {near} {
         }
         buffer_at_driver $driver $db_net [format "SRAM output at %.2f fF" [expr {$capacitance * 1000.0}]]
     }
+}
+
+# A buf_8 repeater for a net's loads over the slew aim (timing pin names), with the antenna diodes beside them
+# The repeater stands halfway between the driver and those loads' centre, or halfway along the way round a macro
+# (repeater_place).
+proc slew_repeater {net_name pin_names} {
+    set db_net [$::block findNet $net_name]
+    set driver [driver_of $db_net]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+        action "slew left: $net_name has no cell driver"
+        return
+    }
+    lassign [centre_of $driver] dx dy
+    set sx 0.0
+    set sy 0.0
+    foreach pin_name $pin_names {
+        lassign [centre_of [[$::block findInst [regsub -all {([][])} [file dirname $pin_name] {\\\1}]] \
+            findITerm [file tail $pin_name]]] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set n [llength $pin_names]
+    set location [repeater_place $dx $dy [expr {$sx / $n}] [expr {$sy / $n}]]
+    # Antenna diodes beside these loads go with them, so that the driver's wire no longer runs to them
+    set load_pins $pin_names
+    set diodes 0
+    foreach iterm [$db_net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+            continue
+        }
+        set place [centre_of $iterm]
+        foreach pin_name $pin_names {
+            set pin_place [centre_of [[$::block findInst [regsub -all {([][])} [file dirname $pin_name] {\\\1}]] \
+                findITerm [file tail $pin_name]]]
+            if {[distance $place $pin_place] < 25.0} {
+                lappend load_pins [timing_pin_name $iterm]
+                incr diodes
+                break
+            }
+        }
+    }
+    set name final_eco_buffer_$::counter
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [string map {\\ {}} $net_name]] \
+        -load_pins [get_pins $load_pins] -location [lrange $location 0 1] -buffer_name $name \
+        -net_name final_eco_net_$::counter
+    incr ::counter
+    action "slew: buf_8 $name [lindex $location 2] from [timing_pin_name $driver] to $pin_names, with $diodes diodes"
+}
+
+# slew_repeater for each net of a dict of net name to load pins
+proc slew_repeaters {slow_pins} {
+    dict for {net_name pin_names} $slow_pins {
+        slew_repeater $net_name $pin_names
+    }
+}
+
+# A buf_8 beside each driver pin over its capacitance limit (timing pin names), for all of its net's loads
+proc capacitance_buffers {pin_names} {
+    foreach pin_name $pin_names {
+        set db_net [db_net_of $pin_name]
+        set driver [expr {$db_net eq "NULL" ? "NULL" : [driver_of $db_net]}]
+        if {$driver eq "NULL" || [timing_pin_name $driver] ne $pin_name || [$db_net getSigType] ne "SIGNAL"} {
+            action "capacitance left: $pin_name"
+            continue
+        }
+        buffer_at_driver $driver $db_net capacitance
+    }
+}
+
+# The Manhattan distance of two points
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 # A repeater's place (um) and how it was chosen: halfway between the driver and its loads' centre, or, where that point
@@ -337,8 +380,12 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met4-met5
-global_route -start_incremental -allow_congestion
 set touched [dict create]
+# A leftover pass first checks its input's extraction (flow/final_check.tcl)
+if {$leftover_pass} {
+    set check [final_check $tag]
+}
+global_route -start_incremental -allow_congestion
 set channel [open $antenna_report]
 set antenna_lines [split [read $channel] \n]
 close $channel
@@ -356,17 +403,43 @@ foreach line $antenna_lines {
         lappend violations [list $net_name $pin_name]
     }
 }
-# The antenna pass also buffers the SRAM outputs that the clean-up's routes took near their limit
-set sram_near {}
-if {$antenna_only} {
-    set sram_near [sram_outputs_near_limit]
-    puts "final_eco: antenna pass: [llength $sram_near] SRAM outputs over\
-        [format %.1f [expr {$sram_output_share * $sram_output_limit * 1000.0}]] fF"
-}
-if {$antenna_only && [llength $violations] == 0 && [llength $sram_near] == 0} {
-    puts "final_eco: antenna pass: no net over the antenna rule, the database is written unchanged"
-    write_db $build/$output
-    exit
+# A leftover pass repairs the signal pins over the slew aim, the pins over a capacitance limit, the SRAM outputs over
+# their aim and a negative setup or hold slack, and in the first pass also the nets over the antenna rule. With
+# nothing to repair and no violation it writes its input unchanged. It stops with an error while a violation is left
+# (a pin over a slew or capacitance limit, a negative slack) in the last pass, or when nothing that it repairs is left
+# (a clock pin over its slew limit).
+if {$leftover_pass} {
+    set left [dict get $check count]
+    set signal_slew 0
+    set slew_pins [lsort -unique [lmap entry [concat [dict get $check slew] [dict get $check slew_limit]] {
+        lindex $entry 1
+    }]]
+    foreach pin_name $slew_pins {
+        set db_net [db_net_of $pin_name]
+        if {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"} {
+            incr signal_slew
+        }
+    }
+    set repairable [expr {$signal_slew + [llength [dict get $check capacitance]] + [llength [dict get $check sram]] +
+        ([dict get $check setup] < 0.0) + ([dict get $check hold] < 0.0) + ($eco_pass == 1 ? [llength $violations] : 0)}]
+    if {$left == 0 && $repairable == 0} {
+        puts "final_eco: pass $eco_pass: no violation left, [llength $violations] nets over the antenna rule;\
+            the database is written unchanged"
+        write_db $build/$output
+        exit
+    }
+    if {$left > 0 && ($eco_pass >= $last_pass || $repairable == 0)} {
+        error "final_eco: pass $eco_pass of $last_pass: $left violations left on the extraction of the last route,\
+            $repairable for repair (reports/${tag}_check.txt)"
+    }
+    if {$left == 0 && $eco_pass >= $last_pass} {
+        puts "final_eco: pass $eco_pass: no violation left, $repairable pins over an aim left for want of a further\
+            pass, [llength $violations] nets over the antenna rule; the database is written unchanged"
+        write_db $build/$output
+        exit
+    }
+    puts "final_eco: pass $eco_pass: $left violations, $repairable items for repair and [llength $violations] nets\
+        over the antenna rule"
 }
 foreach violation $violations {
     lassign $violation net_name pin_name
@@ -388,19 +461,53 @@ foreach violation $violations {
     }
 }
 
-# The clock-pin, trunk, slew and capacitance fixes (flow/final_eco_fixes.tcl); an antenna pass takes only the SRAM
-# outputs near their limit
-if {!$antenna_only} {
+# The clock-pin, trunk, slew and capacitance fixes (flow/final_eco_fixes.tcl); a leftover pass repairs what its check
+# listed: a buffer beside each SRAM output near its limit, a repeater for the loads over the slew aim or a limit at any
+# corner on each signal net (a driver pin over the aim gets a buffer beside it instead, which takes the net's wire),
+# and a buffer beside each driver pin over its capacitance limit. Pins on clock nets are written down as left, and the
+# next pass finds them again.
+if {!$leftover_pass} {
     source flow/final_eco_fixes.tcl
 } else {
-    buffer_sram_outputs $sram_near
+    buffer_sram_outputs [dict get $check sram]
+    set slow_pins [dict create]
+    set driver_pins {}
+    foreach pin_name $slew_pins {
+        set db_net [db_net_of $pin_name]
+        if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+            set where [expr {$db_net eq "NULL" ? "" : " on the [string tolower [$db_net getSigType]] net [$db_net getName]"}]
+            action "slew left: $pin_name$where"
+            continue
+        }
+        if {[dict exists $touched [$db_net getName]]} {
+            continue
+        }
+        set driver [driver_of $db_net]
+        if {$driver ne "NULL" && [timing_pin_name $driver] eq $pin_name} {
+            lappend driver_pins $pin_name
+        } else {
+            dict lappend slow_pins [$db_net getName] $pin_name
+        }
+    }
+    slew_repeaters $slow_pins
+    foreach net_name [dict keys $slow_pins] {
+        dict set touched $net_name 1
+    }
+    set capacitance_pins $driver_pins
+    foreach pin_name [lmap entry [dict get $check capacitance] {lindex $entry 1}] {
+        set db_net [db_net_of $pin_name]
+        if {$db_net eq "NULL" || ![dict exists $touched [$db_net getName]]} {
+            lappend capacitance_pins $pin_name
+        }
+    }
+    capacitance_buffers [lsort -unique $capacitance_pins]
 }
 
 report_stage fixed
 
 # The core clock's delay chains again, on the timing step's extraction, after this stage's clock splits
 # (flow/clock_balance_routed.tcl)
-if {!$antenna_only} {
+if {!$leftover_pass} {
     source flow/clock_balance_routed.tcl
     report_stage balanced
 }

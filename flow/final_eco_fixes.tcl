@@ -149,9 +149,6 @@ proc trunk_inverter {iterm} {
     return [expr {[string match trunk_* [$inst getName]] &&
         [regexp {__(clkinv|clkbuf)_\d+$} [[$inst getMaster] getName]]}]
 }
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
 dict for {net_name db_net} $trunk_nets {
     set driver [driver_of $db_net]
     set input_net "NULL"
@@ -205,49 +202,7 @@ dict for {net_name db_net} $trunk_nets {
         }
     }
 }
-dict for {net_name pin_names} $slow_pins {
-    set db_net [$block findNet $net_name]
-    set driver [driver_of $db_net]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-        action "slew left: $net_name has no cell driver"
-        continue
-    }
-    lassign [centre_of $driver] dx dy
-    set sx 0.0
-    set sy 0.0
-    foreach pin_name $pin_names {
-        lassign [centre_of [[$block findInst [regsub -all {([][])} [file dirname $pin_name] {\\\1}]] \
-            findITerm [file tail $pin_name]]] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-    }
-    set n [llength $pin_names]
-    set location [repeater_place $dx $dy [expr {$sx / $n}] [expr {$sy / $n}]]
-    # Antenna diodes beside these loads go with them, so that the driver's wire no longer runs to them
-    set load_pins $pin_names
-    set diodes 0
-    foreach iterm [$db_net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
-            continue
-        }
-        set place [centre_of $iterm]
-        foreach pin_name $pin_names {
-            set pin_place [centre_of [[$block findInst [regsub -all {([][])} [file dirname $pin_name] {\\\1}]] \
-                findITerm [file tail $pin_name]]]
-            if {[distance $place $pin_place] < 25.0} {
-                lappend load_pins [timing_pin_name $iterm]
-                incr diodes
-                break
-            }
-        }
-    }
-    set name final_eco_buffer_$counter
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [string map {\\ {}} $net_name]] \
-        -load_pins [get_pins $load_pins] -location [lrange $location 0 1] -buffer_name $name \
-        -net_name final_eco_net_$counter
-    incr counter
-    action "slew: buf_8 $name [lindex $location 2] from [timing_pin_name $driver] to $pin_names, with $diodes diodes"
-}
+slew_repeaters $slow_pins
 
 # Capacitance over the limit at ss on a driver pin: a buf_8 beside the pin takes every load of the net, diodes too, so
 # that the long wire hangs on the buffer. In run r16 six SRAM data outputs (limit 27.56 fF) drove 34 to 131 fF of wire
@@ -264,17 +219,9 @@ foreach line $capacitance_lines {
         lappend capacitance_pins $pin_name
     }
 }
-foreach pin_name $capacitance_pins {
-    set db_net [db_net_of $pin_name]
-    set driver [expr {$db_net eq "NULL" ? "NULL" : [driver_of $db_net]}]
-    if {$driver eq "NULL" || [timing_pin_name $driver] ne $pin_name || [$db_net getSigType] ne "SIGNAL"} {
-        action "capacitance left: $pin_name"
-        continue
-    }
-    buffer_at_driver $driver $db_net capacitance
-}
+capacitance_buffers $capacitance_pins
 
-# SRAM outputs near their limit (sram_outputs_near_limit in flow/final_eco.tcl)
+# SRAM outputs near their limit (sram_outputs_near_limit in flow/final_check.tcl)
 set sram_near [sram_outputs_near_limit]
 action "[llength $sram_near] SRAM outputs over [format %.1f [expr {$sram_output_share * $sram_output_limit * 1000.0}]] fF"
 buffer_sram_outputs $sram_near

@@ -171,10 +171,13 @@ $(FLOW_BUILD)/5_5_timing.odb: $(FLOW_BUILD)/5_4_closure.odb flow/timing_eco.tcl 
 .PHONY: final-eco
 final-eco: $(FLOW_BUILD)/5_6_final_eco.odb
 
+# Leftover passes of the stage at most (see below): up to three repair the last route, and the last only checks
+ECO_LAST_PASS ?= 4
+
 $(FLOW_BUILD)/5_6_final_eco.odb: $(FLOW_BUILD)/5_5_timing.odb flow/final_eco.tcl flow/closure_extract.tcl flow/padding.tcl \
                                  flow/clock_balance_routed.tcl flow/clock_groups.tcl \
                                  flow/split_nets.tcl flow/antenna_rounds.tcl flow/met5_keepout.tcl flow/met5_cleanup.tcl \
-                                 flow/final_eco_fixes.tcl $(STAGE_DEPS)
+                                 flow/final_eco_fixes.tcl flow/final_check.tcl $(STAGE_DEPS)
 	pids=; for rules in max nom min; do \
 	    CLOSURE_INPUT=5_5_timing.odb CLOSURE_RULES=$$rules openroad -no_splash -no_init -exit -threads 4 \
 	        flow/closure_extract.tcl > $(LOG)/5_6_extract_$$rules.log 2>&1 & pids="$$pids $$!"; \
@@ -188,25 +191,46 @@ $(FLOW_BUILD)/5_6_final_eco.odb: $(FLOW_BUILD)/5_5_timing.odb flow/final_eco.tcl
 	    if grep -qE "^met5_cleanup: (no signal shapes on met5|.* 0 left on met5, 0 route violations)" \
 	        $(LOG)/5_6_met5_cleanup_$$pass.log; then break; fi; \
 	done
-	# Antenna pass: the clean-up's routes leave a few nets over the antenna rule (r16f: 4 by check_antennas at the
-	# end of the stage, 5 in its sign-off after the clean-up). The stage runs again on its own result with only its
-	# antenna fixes and the buffers at SRAM outputs near their capacitance limit (ECO_ANTENNA_ONLY, see
-	# flow/final_eco.tcl), and the clean-up follows; with no net over the rule and no SRAM output near its limit the
-	# database stays as it is.
-	pids=; for rules in max nom min; do \
-	    CLOSURE_INPUT=5_6_final_eco.odb CLOSURE_RULES=$$rules openroad -no_splash -no_init -exit -threads 4 \
-	        flow/closure_extract.tcl > $(LOG)/5_6_antenna_extract_$$rules.log 2>&1 & pids="$$pids $$!"; \
-	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
-	for rules in max nom min; do grep -q "^closure: extracted" $(LOG)/5_6_antenna_extract_$$rules.log; done
-	ECO_ANTENNA_ONLY=1 ECO_INPUT=5_6_final_eco.odb ECO_OUTPUT=5_6_final_eco.odb \
-	    $(OPENROAD) flow/final_eco.tcl 2>&1 | tee $(LOG)/5_6_antenna_eco.log
-	grep -q "^final_eco: antenna pass: no net over" $(LOG)/5_6_antenna_eco.log || for pass in 1 2 3; do \
-	    report=$(FLOW_BUILD)/reports/5_6_antenna_eco_drc.rpt; test $$pass -eq 1 || report=$(FLOW_BUILD)/reports/5_6_antenna_cleanup_$$((pass - 1))_drc.rpt; \
-	    CLEAN_INPUT=5_6_final_eco.odb CLEAN_OUTPUT=5_6_final_eco.odb CLEAN_TAG=5_6_antenna_cleanup_$$pass CLEAN_DRC_REPORT=$$report \
-	        $(OPENROAD) flow/met5_cleanup.tcl 2>&1 | tee $(LOG)/5_6_antenna_cleanup_$$pass.log || exit 1; \
-	    if grep -qE "^met5_cleanup: (no signal shapes on met5|.* 0 left on met5, 0 route violations)" \
-	        $(LOG)/5_6_antenna_cleanup_$$pass.log; then break; fi; \
+	# Leftover passes: every route of the stage, of a pass and of the clean-up can route a net again round a macro
+	# (flow/met5_keepout.tcl) after the fixes that saw its earlier route; in r17 one so lengthened was left at 0.818 ns
+	# of slew in sign-off, against 0.75. Each pass extracts the stage's database at the max, nominal and min rules and
+	# runs the stage on it with ECO_PASS set (see flow/final_eco.tcl): it checks slew, capacitance, the SRAM outputs
+	# near their limit, setup and hold (flow/final_check.tcl), and repairs what it finds, with the antenna fixes, and
+	# the clean-up follows. A pass with nothing to repair ends the loop; the last one stops with an error while a
+	# violation is left, and the stage's database is then moved to 5_6_final_eco_failed.odb, so that no later target
+	# takes it.
+	for pass in $$(seq 1 $(ECO_LAST_PASS)); do \
+	    pids=; for rules in max nom min; do \
+	        CLOSURE_INPUT=5_6_final_eco.odb CLOSURE_RULES=$$rules openroad -no_splash -no_init -exit -threads 4 \
+	            flow/closure_extract.tcl > $(LOG)/5_6_pass_$${pass}_extract_$$rules.log 2>&1 & pids="$$pids $$!"; \
+	    done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed -eq 0 || exit 1; \
+	    for rules in max nom min; do grep -q "^closure: extracted" $(LOG)/5_6_pass_$${pass}_extract_$$rules.log || exit 1; done; \
+	    ECO_PASS=$$pass ECO_LAST_PASS=$(ECO_LAST_PASS) ECO_INPUT=5_6_final_eco.odb ECO_OUTPUT=5_6_final_eco.odb \
+	        $(OPENROAD) flow/final_eco.tcl 2>&1 | tee $(LOG)/5_6_pass_$$pass.log || \
+	        { mv $(FLOW_BUILD)/5_6_final_eco.odb $(FLOW_BUILD)/5_6_final_eco_failed.odb; exit 1; }; \
+	    grep -q "^final_eco: pass $$pass: no violation left" $(LOG)/5_6_pass_$$pass.log && break; \
+	    for clean in 1 2 3; do \
+	        report=$(FLOW_BUILD)/reports/5_6_pass_$${pass}_drc.rpt; test $$clean -eq 1 || report=$(FLOW_BUILD)/reports/5_6_pass_$${pass}_cleanup_$$((clean - 1))_drc.rpt; \
+	        CLEAN_INPUT=5_6_final_eco.odb CLEAN_OUTPUT=5_6_final_eco.odb CLEAN_TAG=5_6_pass_$${pass}_cleanup_$$clean CLEAN_DRC_REPORT=$$report \
+	            $(OPENROAD) flow/met5_cleanup.tcl 2>&1 | tee $(LOG)/5_6_pass_$${pass}_cleanup_$$clean.log || exit 1; \
+	        if grep -qE "^met5_cleanup: (no signal shapes on met5|.* 0 left on met5, 0 route violations)" \
+	            $(LOG)/5_6_pass_$${pass}_cleanup_$$clean.log; then break; fi; \
+	    done; \
 	done
+
+# The final ECO stage's check alone (flow/final_check_run.tcl) on a routed database of the build folder, CHECK_INPUT
+# (the stage's result by default), after its extraction at the max, nominal and min rules; it fails while a violation
+# is listed.
+CHECK_INPUT ?= 5_6_final_eco.odb
+.PHONY: final-check
+final-check:
+	mkdir -p $(LOG)
+	pids=; for rules in max nom min; do \
+	    CLOSURE_INPUT=$(CHECK_INPUT) CLOSURE_RULES=$$rules openroad -no_splash -no_init -exit -threads 4 \
+	        flow/closure_extract.tcl > $(LOG)/check_extract_$$rules.log 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
+	for rules in max nom min; do grep -q "^closure: extracted" $(LOG)/check_extract_$$rules.log; done
+	CHECK_INPUT=$(CHECK_INPUT) $(OPENROAD) flow/final_check_run.tcl 2>&1 | tee $(LOG)/final_check.log
 
 # Fill and final views
 FINAL_VIEWS = $(addprefix $(FLOW_BUILD)/6_final,.odb .def .v _power.v .sdc .spef)
