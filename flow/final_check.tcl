@@ -97,7 +97,7 @@ proc final_check {tag} {
     foreach scene $::final_check_scenes {
         set_max_transition $::final_slew_aim [current_design]
         set slew_report ${::split_report}_check_slew_$scene.txt
-        report_check_types -max_slew -violators -scenes $scene > $slew_report
+        report_check_types -max_slew -violators -digits 4 -scenes $scene > $slew_report
         set_max_transition 0.75 [current_design]
         foreach entry [check_types_violators $slew_report] {
             lassign $entry pin value limit
@@ -105,14 +105,14 @@ proc final_check {tag} {
             puts $out "slew $scene $pin $value ns (aim $limit)"
         }
         set limit_report ${::split_report}_check_slew_limit_$scene.txt
-        report_check_types -max_slew -violators -scenes $scene > $limit_report
+        report_check_types -max_slew -violators -digits 4 -scenes $scene > $limit_report
         foreach entry [check_types_violators $limit_report] {
             lassign $entry pin value limit
             dict lappend result slew_limit [list $scene $pin $value]
             puts $out "slew_limit $scene $pin $value ns (limit $limit)"
         }
         set capacitance_report ${::split_report}_check_capacitance_$scene.txt
-        report_check_types -max_capacitance -violators -scenes $scene > $capacitance_report
+        report_check_types -max_capacitance -violators -digits 4 -scenes $scene > $capacitance_report
         foreach entry [check_types_violators $capacitance_report] {
             lassign $entry pin value limit
             dict lappend result capacitance [list $scene $pin $value]

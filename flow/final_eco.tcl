@@ -287,16 +287,17 @@ proc slew_repeaters {slow_pins} {
     }
 }
 
-# A buf_8 beside each driver pin over its capacitance limit (timing pin names), for all of its net's loads
-proc capacitance_buffers {pin_names} {
+# A buf_8 beside each driver pin over its capacitance limit (timing pin names), for all of its net's loads; why names
+# the limit in the actions
+proc capacitance_buffers {pin_names {why capacitance}} {
     foreach pin_name $pin_names {
         set db_net [db_net_of $pin_name]
         set driver [expr {$db_net eq "NULL" ? "NULL" : [driver_of $db_net]}]
         if {$driver eq "NULL" || [timing_pin_name $driver] ne $pin_name || [$db_net getSigType] ne "SIGNAL"} {
-            action "capacitance left: $pin_name"
+            action "$why left: $pin_name"
             continue
         }
-        buffer_at_driver $driver $db_net capacitance
+        buffer_at_driver $driver $db_net $why
     }
 }
 
@@ -493,7 +494,8 @@ if {!$leftover_pass} {
     foreach net_name [dict keys $slow_pins] {
         dict set touched $net_name 1
     }
-    set capacitance_pins $driver_pins
+    capacitance_buffers [lsort -unique $driver_pins] "slew at the driver"
+    set capacitance_pins {}
     foreach pin_name [lmap entry [dict get $check capacitance] {lindex $entry 1}] {
         set db_net [db_net_of $pin_name]
         if {$db_net eq "NULL" || ![dict exists $touched [$db_net getName]]} {
