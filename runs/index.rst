@@ -821,3 +821,23 @@ something.
      - 0 route violations after the clean-up; 7,745 trunk segments off met4 and met5
      -
      - :doc:`r17_macro_crossing`
+   * - r18 the flow of 71c0cfa and 3b9d292 (the final ECO stage's leftover passes) in a fresh clone; ended in the closure stage's detailed route
+     - bbdd5cb to 3b9d292
+     - closure stage (5_4), not ended; the final ECO stage's check failed on its first detailed route (3,296 violations) and on its repair stage's result (313)
+     - -0.089 (flow's kit extraction of the repair stage)
+     -
+     - +0.077 at ff (same)
+     - 2,241
+     - 0 route violations after the first detailed route
+     -
+     - :doc:`r18_leftover_passes`
+   * - r19 the flow of 3b9d292 in a fresh clone
+     - 3b9d292
+     - detailed route (5_2), running
+     -
+     -
+     -
+     - 2,241 (met1 914, met2 316, met3 802, met4 49, met5 160)
+     -
+     -
+     - :doc:`r19_leftover_passes`

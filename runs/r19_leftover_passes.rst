@@ -1,0 +1,36 @@
+Run r19: the final ECO stage's leftover passes, from a clean checkout
+====================================================================
+
+Run r19 is ``make FLOW_THREADS=14 build/flow/6_final.gds`` in a fresh
+clone of commit 3b9d292 with an empty build folder, started 1 January at
+06:33 UTC. It lays out the flow whose final ECO stage ends with leftover
+passes (``flow/final_eco.tcl`` with ``ECO_PASS``, ``flow/final_check.tcl``,
+``flow/flow.mk``), the repair of run r17's slew miss:
+``timing_slew_buffer_1916687/A`` at 0.818 ns at ss in ``func`` and
+``shift`` (at most 0.75), the west load of ``net16124``, which the final
+ECO stage's reroute round an SRAM (``flow/met5_keepout.tcl``) took about
+1.6 mm round ``u_capture/u_c1`` after the stage's slew fixes had run on
+the earlier route. Every stage is of 3b9d292; the commits after it up to
+the record's change documents only. Run r18, of the same flow, ended in
+its closure stage (``runs/r18_leftover_passes.rst``).
+
+Not run: the check on r17's final database (``make final-check``), which
+was to list ``timing_slew_buffer_1916687/A`` over 0.75 ns before the
+repair; that database is no longer on this machine, and a rebuild of r17
+takes as long as this run.
+
+Stages
+------
+
+========================  ===========  ====================================
+Stage                     Ended (UTC)  Notes
+========================  ===========  ====================================
+synthesis to detailed     06:55
+placement
+clock tree                07:00
+global route              07:20        2,241 overflows (met1 914, met2
+                                       316, met3 802, met4 49, met5 160),
+                                       as r16, r17 and r18
+detailed route            running
+========================  ===========  ====================================
+
