@@ -833,7 +833,7 @@ something.
      - :doc:`r18_leftover_passes`
    * - r19 the flow of 3b9d292 in a fresh clone
      - 3b9d292
-     - detailed route (5_2), running
+     - closure stage (5_4), running; its detailed route was at 7,827 violations at 11:26 UTC
      -
      -
      -

@@ -31,6 +31,35 @@ clock tree                07:00
 global route              07:20        2,241 overflows (met1 914, met2
                                        316, met3 802, met4 49, met5 160),
                                        as r16, r17 and r18
-detailed route            running
+detailed route (5_2)      09:18        0 violations; 160 nets over the
+                                       antenna rule on the router's own
+                                       check
+repair stage (5_3)        10:11        its log before repair: worst
+                                       setup -0.160 ns, hold
+                                       -0.043 ns, 1,964 slew and 7
+                                       capacitance violations; 1,136 new
+                                       cells, 5,428 resized or moved;
+                                       global and detailed route of every
+                                       net again, 0 violations
+closure stage (5_4)       running      extraction 10:14; repair 10:21
+                                       (its log: setup -0.089 to +0.058
+                                       ns, hold +0.077 to +0.074 ns on
+                                       its estimate; 1,260 new cells);
+                                       global route of every net 10:33,
+                                       2,140 overflows; detailed route
+                                       at 7,827 violations in the second
+                                       pass of its route after the met5
+                                       keep-out at 11:26
 ========================  ===========  ====================================
+
+The closure stage's route writes ``5_4_closure.odb`` after its first
+route, before its route after the met5 keep-out and its antenna rounds
+(11:06 here), so a stop inside the stage leaves a database that make
+takes for the stage's result; the stage has ended only when
+``logs/5_4_closure_route.log`` shows its last antenna round. The same
+holds for the timing ECO and final ECO stages, which write their
+database after each route.
+
+At this record's commit, r19 had reached no stage that shows the
+leftover passes, and nothing of it has been signed off.
 
